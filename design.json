@@ -1,0 +1,27 @@
+{
+  "top": "ele",
+  "files": ["rtl/*.v"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "clk_ring", "period_ns": 4.0, "target_ns": 4.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "rst_ring_n", "active": "low", "sync": true}],
+  "bench": {
+    "top": "ele_tb",
+    "files": ["tb/ele_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ele_model.py",
+  "macros": ["fakeram7_64x256", "fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["flow/sdc/ele_func.sdc"]},
+  "goal": {"figure": "bench_samples_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,177 @@
+Design review
+=============
+
+The plan was reviewed before design work by three independent readings of
+the requirements and the plan: ordinary operation (O), limits, errors and
+mode changes (L), and budgets (B). A second reading of the plan added the
+cases S1 to S3. Each row gives the failing case, its severity, the fix and
+the test or run that covers it. A covering entry names a bench run
+(``+test=NAME``) or a run record in ``runs/``; an entry marked *open* is not
+covered yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - Three lanes on three words of one bank: a single holding register must
+       keep the previous group's data and catch lane 0's word at once, and
+       the SRAM drives X a cycle later.
+     - serious
+     - Two-entry read buffer per lane, written only when that lane's own read
+       returns. No read issues in a cycle stalled by the FIFO or a tile write.
+     - ``+test=conflicts``
+   * - O2
+     - A uniform 2/4/8/16 mix with two lanes peaks at 1.845 samples a cycle,
+       which leaves room for conflicts on only 16.6% of groups.
+     - serious
+     - Four-entry pair queue, a fixed workload mix, and the model's largest
+       conflict rate that still meets 1.6.
+     - ``+test=workload`` figure, model rate in ``runs/``
+   * - O3
+     - The kit's ``fakeram_256x128`` model ORs writes, so frame 2 cannot clear
+       a pixel bit that frame 1 set.
+     - serious
+     - Own overwrite models of both macros, named in the sign-off
+       configuration.
+     - ``+test=workload`` (the second tile clears bits of the first)
+   * - O4
+     - Sampling never reached P1, and with 16 samples over 15 cm every sample
+       fell on P0.
+     - minor
+     - Four fraction bits in the step and the first sample half a step in.
+     - ``+test=edges``
+   * - O5
+     - A full score FIFO stopped the engine at once, though the next score was
+       at least 512 cycles away.
+     - minor
+     - The FIFO stalls only when a particle's last group reaches the
+       accumulator while it is full.
+     - ``+test=backpressure``, ``+test=conflicts``
+   * - L1
+     - A clock gate inferred by synthesis drops a synchronous reset that
+       outranks the enable, so a stalled FIFO keeps stale scores through a
+       reset.
+     - serious
+     - Clock gates instantiated through ``ele_clock_gate``, every enable
+       includes the reset, and the stall is forced low in reset.
+     - ``+test=reset_core``
+   * - L2
+     - A tile streamed during scoring replaces the current one, and a
+       registered tile write that raised the stall froze its own request.
+     - serious
+     - The tile write stage is never held by the stall, a write always gets
+       its bank, tiles are sent between frames, and a sticky status bit
+       records a beat accepted during a frame.
+     - ``+test=tile``, ``+test=conflicts``
+   * - L3
+     - A core reset under the bridge's acknowledge hands the ring zero data
+       with no error.
+     - serious
+     - The core half of the bridge is cleared only when both domains are in
+       reset, and answers with status *core in reset* while the core is.
+     - ``+test=reset_both``, ``+test=reset_ring``
+   * - L4
+     - A sample near z = 0 or far off axis folds back onto the tile through
+       the lens model, or wraps.
+     - serious
+     - ``Z_NEAR`` and ``R2_MAX`` take such samples off the tile, and x/z and
+       y/z saturate.
+     - ``+test=edges``
+   * - L5
+     - With 2-sample segments, half the samples took their direction from the
+       previous segment.
+     - serious
+     - Groups never span segments, and sample 0 takes its direction from
+       sample 1.
+     - ``+test=edges`` (``twosample`` case)
+   * - L6
+     - A start could reach the sequencer while the last segment write was
+       still in flight.
+     - minor
+     - A start waits until no load record is open and the last write is done.
+     - ``+test=ring``
+   * - L7
+     - A second ring access during a bridge transfer could overwrite held
+       data.
+     - minor
+     - It is answered busy and not performed.
+     - ``+test=ring``
+   * - L8
+     - Stream ports stay ready for the two cycles before the synchronised reset
+       asserts.
+     - minor
+     - The interface states that those transfers are discarded with the
+       reset.
+     - ``+test=reset_core``
+   * - L9
+     - One lane peaks at 1.0 sample a cycle, below the 1.6 target.
+     - minor
+     - ``LANES`` is chosen between 2 and 3 at the first synthesis.
+     - sizing record in ``runs/``
+   * - L10
+     - Yosys's clockgate pass can only tie the test enable low.
+     - minor
+     - Explicit gates through ``ele_clock_gate`` with the test enable on a
+       port.
+     - scan shift simulation (open)
+   * - B1
+     - A whole 16x16 multiply, or a three-product sum in one stage, misses the
+       period after placement.
+     - serious
+     - 600 ps of logic per stage at synthesis, two stages per multiplier and
+       three for a sum of three products.
+     - placed timing record in ``runs/``
+   * - B2
+     - Two lanes on different words of one bank: the stall held the request
+       registers, so the conflict repeated forever.
+     - serious
+     - A registered served mask, and nothing that raises the stall is held by
+       it.
+     - ``+test=conflicts`` with its watchdog
+   * - B3
+     - With ``score_ready`` behind a flop, a score is delivered twice.
+     - serious
+     - ``score_ready`` drives the output register's gate enable and the FIFO
+       read pointer in the same cycle.
+     - ``+test=backpressure``, port timing at SS (open)
+   * - B4
+     - Feeding every M9 strap hides the SoC's share of the IR drop.
+     - serious
+     - Sign-off is fed at the landing points promised in the integration
+       notes.
+     - sign-off ``ir`` check (open)
+   * - B5
+     - The core was sized before the scan flop swap and taps, giving 56.5%
+       instead of 54%.
+     - minor
+     - The core is sized with scan flops and taps.
+     - floorplan check in CI
+   * - S1
+     - The ring has no ready: a response inserted while forwarded traffic
+       arrives would collide with it, or wait without limit.
+     - serious
+     - A two-beat forward buffer takes incoming beats while a response leaves
+       and drains in idle beats. Responses are as long as accesses, and busy
+       answers replace the access in its own slot.
+     - ``+test=ring``
+   * - S2
+     - The next frame's poses, offered right after a start was written, are
+       accepted before the start arrives and overwrite the current frame's.
+     - serious
+     - The interface allows the next frame's records only after the current
+       frame's first score has transferred, when ``load_ready`` already holds
+       them.
+     - ``+test=workload`` offers them at that point
+   * - S3
+     - With the clock gates' test enable on ``test_mode``, every gate is open
+       in capture, so a stuck stall or enable is never seen by scan.
+     - serious
+     - The clock gates' test enable is ``scan_en``, so gates follow their
+       functional enable in capture.
+     - scan shift simulation (open)

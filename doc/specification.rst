@@ -1,0 +1,258 @@
+Wismar-ELE specification
+========================
+
+Wismar-ELE scores particle poses against the current camera frame. For every
+particle and every map segment it moves the segment into the camera frame,
+projects evenly spaced samples of it into the image, reads the edge distance
+tile at each sample, and adds a clipped squared distance and an orientation
+penalty to the particle's score. It is one flat hard macro on ASAP7 with six
+SRAM macros, closed at 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV and held at
+FF. What is seen at the ports and registers is given in
+*Wismar-ELE interface*.
+
+Data flow
+---------
+
+The SoC first streams the tile into the four tile banks and the poses and
+segments into the pose and segment buffers, then writes ``CTRL.START``. The
+sequencer walks the particles and, for each, the segments. Every
+(particle, segment) pair is one job for the transform unit, which moves both
+endpoints into the camera frame and forms the first sample and the step
+between samples. A four-entry pair queue decouples the transform unit from the
+projection lanes. The broadcast stage cuts each pair into groups of ``LANES``
+consecutive samples and hands them to the lanes, one group a cycle. Each lane
+projects its sample into the image, reads the tile word that holds the pixel,
+and scores it. The accumulator adds the lanes' terms into the particle's
+24-bit score, and the particle's score goes into the score FIFO after its last
+segment.
+
+============================ =============================================================
+Unit                         Work
+============================ =============================================================
+load port                    unpacks load records, writes pose and segment words whole
+pose buffer                  ``fakeram7_64x256``, one particle a word
+segment buffer               ``fakeram_256x128``, one segment a word
+sequencer                    walks particles and segments, prefetches pose and segment
+transform unit               R·P + t for both endpoints, step and first sample
+pair queue                   four entries between the transform unit and the broadcast
+broadcast                    groups of ``LANES`` samples, never two segments in one group
+projection lane (``LANES``)  sample point, reciprocal depth, lens, intrinsics, pixel
+bank arbiter and stall       one read per bank a cycle, shared words, served mask, stall
+tile banks                   four ``fakeram_256x128``, one tile
+read buffer                  two entries per lane, catches read data across stalls
+scoring                      direction bin, clipped squared distance, mismatch penalty
+accumulator and score FIFO   24-bit saturating sum per particle, eight-entry FIFO
+tile port                    tile stream to the banks, never held by the stall
+ring node and bridge         ring traffic in ``clk_ring``, registers in ``clk_core``
+register file                configuration and status
+============================ =============================================================
+
+Rates
+-----
+
+A lane projects one sample a cycle, so a group of ``LANES`` samples leaves
+the broadcast every cycle while nothing stalls. The transform unit shares nine
+multipliers between the two endpoints and accepts one pair every two cycles.
+A pair of ``n`` samples occupies the lanes for ``ceil(n / LANES)`` cycles, so
+with two lanes pairs of 2 and 4 samples are limited by the transform unit and
+pairs of 8 and 16 by the lanes. The pair queue lets short pairs catch up while
+long ones run.
+
+The workload mix used for the rate figure is 10% 2-sample, 30% 4-sample, 40%
+8-sample and 20% 16-sample segments, 7.8 samples a segment on average. With
+two lanes this takes 3.9 lane cycles against 2 transform cycles per pair, so
+the ideal rate is 2.0 samples a cycle. Bank conflicts, off-tile samples (which
+cost nothing but a lane slot) and the per-particle overhead of the sequencer
+take it down. The reference model estimates the rate for a lane count and a
+bank hash, and the largest conflict rate that still gives 1.6 samples a cycle
+(``python3 model/ele_model.py rate``).
+
+Scoring arithmetic
+------------------
+
+Every product is truncated: ``a >> k`` is an arithmetic shift right, which
+rounds toward minus infinity. ``sat16(x)`` clamps ``x`` to -32768..32767.
+Widths are large enough that no step overflows for any input; the reference
+model checks this.
+
+Transform, for each endpoint ``P`` of the segment, with ``R`` and ``t`` from
+the particle's pose::
+
+    C[i] = sum over j of ((R[i][j] * P[j]) >> 10)  +  (t[i] << 4)
+
+``C`` is the endpoint in the camera frame in centimetres with four fraction
+bits (Q4). With ``lg`` the sample count code plus 1 and ``n = 1 << lg``::
+
+    D[i] = C1[i] - C0[i]
+    S[i] = D[i] >> lg                # step, Q4
+    A[i] = C0[i] + (S[i] >> 1)       # first sample, half a step in
+
+Sample ``j``, for ``j`` from 0 to ``n - 1``, lies at ``Q = A + j * S``, with
+``X, Y, Z`` its components.
+
+Reciprocal depth. A sample is *behind* when ``Z < (Z_NEAR << 4)``. Otherwise
+``Z`` is at least 16. With ``lz`` the position of its leading one (4 to 25)::
+
+    M   = (Z << (15 - lz))  if lz <= 15  else  (Z >> (lz - 15))   # 2^15 .. 2^16 - 1
+    idx = (M >> 9) & 63
+    Y0  = SEED[idx] = floor(2^23 / (129 + 2 * idx))
+    T   = (M * Y0) >> 15
+    Y1  = (Y0 * ((1 << 17) - T)) >> 16
+    XN  = sat16((X * Y1) >> (lz + 2))      # x / z, Q2.14
+    YN  = sat16((Y * Y1) >> (lz + 2))
+
+Lens. A sample is *wide* when ``R2 > R2_MAX``::
+
+    R2 = (XN * XN + YN * YN) >> 14
+    R4 = (R2 * R2) >> 14
+    L  = (1 << 14) + ((K1 * R2) >> 14) + ((K2 * R4) >> 14)
+    XD = (XN * L) >> 14
+    YD = (YN * L) >> 14
+
+Intrinsics and rounding half up::
+
+    U = ((FX * XD) >> 14) + CX             # Q6 pixels
+    V = ((FY * YD) >> 14) + CY
+    u = (U + 32) >> 6
+    v = (V + 32) >> 6
+
+A sample is *on the tile* when it is neither behind nor wide and
+``0 <= u <= 127`` and ``0 <= v <= 63``. Only then is the tile read. For a
+sample off the tile the values after the test that fails are of no
+consequence, and the hardware may compute anything there.
+
+Direction bin. The image direction of sample ``j`` is
+``(du, dv) = (u_j - u_k, v_j - v_k)`` against its neighbour ``k``, which is
+sample ``j - 1``, and sample 1 for sample 0. The direction is *known* when the
+sample and its neighbour are both on the tile and ``(du, dv)`` is not
+``(0, 0)``. It is binned into eight bins of 22.5 degrees over 0 to 180
+degrees, with the tile's orientation bins defined the same way::
+
+    if dv < 0 or (dv == 0 and du < 0): du, dv = -du, -dv
+    a = |du|, b = dv
+    q = 0 if 128*b < 53*a  else 1 if b < a  else 2 if 53*b < 128*a  else 3
+    bin = q if du >= 0 else 7 - q
+
+Score. For a sample on the tile with pixel ``(d, pb, conf)``::
+
+    term = min(d * d, CLIP) + (PENALTY if mismatch else 0)
+    mismatch = known and conf >= CONF_MIN and circular distance(bin, pb) >= 2
+
+The circular distance of two bins is ``min((a - b) mod 8, (b - a) mod 8)``. A
+sample off the tile adds ``CLIP + PENALTY`` and reads nothing. A particle's
+score is the sum of the terms of all its samples over all segments, limited to
+``2^24 - 1``. Because every term is non-negative, the order of the sum does not
+change the result.
+
+Pipeline and stall
+------------------
+
+The pipeline runs from the sequencer through the transform unit, the pair
+queue, the broadcast register, the lanes, the bank read, the read buffer,
+scoring and the accumulator. One stall signal holds all of these stages at
+once. It is raised by
+
+* a bank conflict: two unserved lanes of the read stage ask for different
+  words of one bank;
+* a tile write: the tile port writes a bank in this cycle;
+* a full score FIFO, when the accumulator stage holds the last group of a
+  particle.
+
+The stall is formed from flops only: the lanes' registered bank and word
+requests, the registered per-lane served mask, the registered tile write
+request and a registered FIFO-full flag. Lanes that ask for one word share
+the read. On a conflict the lowest-numbered unserved lane of each bank is
+served, together with every lane that asks for the same word, the served lanes
+are marked in the mask, and the rest retry in the stalled cycle. A conflict
+among ``L`` lanes therefore costs at most ``L - 1`` cycles. In a cycle
+stalled by a tile write or by the FIFO no read issues. What raises the stall
+is never held by it: the tile write stage and the FIFO's read side run on.
+
+The stall drives clock gate enables only, never a hold mux on a flop. Its
+decision logic is copied once per region (each lane, the transform unit and
+sequencer, the read stage and the accumulator), so that no single net reaches
+every gate. Each copy is kept through synthesis as its own module instance.
+The stall is forced low while the synchronised core reset is asserted, and
+every clock gate's enable includes the reset, so a stalled stage still
+resets.
+
+A fakeram gives read data in the cycle after the access and an unknown value
+afterwards. Each lane has a two-entry read buffer with valid bits. The lane's
+returning word is written into it in the cycle it returns, unless the
+scoring stage takes it directly in that cycle, and an entry is drained when
+the scoring stage advances. A group in the scoring stage uses the buffer head
+if the buffer holds an entry and the returning word otherwise. At most two
+entries are ever held: the group in the scoring stage, and the next group,
+whose lanes can be served during a stall.
+
+Neighbour pixel. Lane ``k`` takes its neighbour's pixel coordinates from lane
+``k - 1`` in the same stage. Lane 0 takes them from the last lane of the
+previous group of the same segment, held in a register, and in the first group
+of a segment from lane 1 of the same group. So ``LANES`` is at least 2.
+
+Memories
+--------
+
+=================== ================== =============== ==========================================
+Instance            Macro              Size (um)       Contents
+=================== ================== =============== ==========================================
+``u_pose_ram``      fakeram7_64x256    33.25 x 46.80   one pose a word, particle index as address
+``u_seg_ram``       fakeram_256x128    16.72 x 84.00   one segment a word, segment index as address
+``u_tile_bank0..3`` fakeram_256x128    16.72 x 84.00   one tile, a quarter each
+=================== ================== =============== ==========================================
+
+Each macro sits behind a wrapper (``ele_sram_64x256``, ``ele_sram_256x128``)
+whose chip enable is held off while ``scan_en`` is high. The kit's model of
+``fakeram_256x128`` ORs a write into the old word, and the kit ships no model
+of ``fakeram7_64x256``, so we keep our own models of both in ``tb/sram/``: a
+write replaces the word, a read returns the old word in the next cycle, and
+the read data is unknown after a cycle without chip enable. Both macros have
+typical Liberty views only, so the constraints derate them by 10%.
+
+Tile words are spread over the banks by a hash of the word column
+``wc = u >> 3`` and the row ``r = v``::
+
+    bank    = wc[1:0] XOR r[1:0]
+    address = {r[5:0], wc[3:2]}
+
+Horizontally and vertically neighbouring words lie in different banks, so
+lanes on nearby samples of one segment seldom meet in a bank. The reference
+model compared five hashes on the workload frames (``runs/sizing.rst``). With
+two lanes this one stalls 0.43% of groups, where a plain column hash stalls
+26% because vertical edges keep neighbouring samples in one word column.
+
+Clocks and resets
+-----------------
+
+``clk_core`` enters at the middle of the south edge and clocks everything but
+the ring node and the ring half of the register bridge, which run on
+``clk_ring`` from the north edge. The two clocks are asynchronous. The only
+crossing is the register bridge: a request level and an acknowledge level,
+each through a two-flop synchroniser, with the address, write data, read data
+and status held stable in registers while the levels are up. The core half
+also sees the ring's reset through a synchroniser, and is cleared only while
+both domains are in reset. The constraints bound every crossing path with
+``set_max_delay -ignore_clock_latency`` of one ``clk_core`` period and cut its
+hold check, because the synchronisers make hold meaningless there.
+
+Each reset input passes through a two-flop synchroniser and then acts as a
+synchronous reset of its domain. Scan flops have no asynchronous reset, and a
+synchronous reset keeps every flop scannable. In ``test_mode`` the reset input
+bypasses the synchroniser so that the tester controls it.
+
+Scan and clock gating
+---------------------
+
+Every register group with an enable is clocked through an ``ele_clock_gate``
+instance, which wraps the kit's integrated clock gate. Each enable includes
+its domain's reset (enable = load or reset), so a stalled stage still resets.
+We do not use synthesis's clock gating, because it drops a synchronous reset
+that outranks the enable. The gate's test enable is ``scan_en``: gates open
+for shift and follow their functional enable in capture, so a fault on an
+enable (the stall's among them) reaches the flops behind the gate.
+
+Flops are synthesised as ``DFFHQN`` and swapped to ``SDFH`` scan flops by our
+own script after the floorplan. Sixteen chains are stitched by location after
+global placement: chains 0 to 14 hold the ``clk_core`` flops, balanced, and
+chain 15 the ``clk_ring`` flops, so no chain mixes clocks. No chain ends on a
+synchroniser's first stage.

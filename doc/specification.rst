@@ -59,9 +59,10 @@ pairs of 8 and 16 by the lanes. The pair queue lets short pairs catch up while
 long ones run.
 
 The workload mix used for the rate figure is 10% 2-sample, 30% 4-sample, 40%
-8-sample and 20% 16-sample segments, 7.8 samples a segment on average. With
-two lanes this takes 3.9 lane cycles against 2 transform cycles per pair, so
-the ideal rate is 2.0 samples a cycle. Bank conflicts, off-tile samples (which
+8-sample and 20% 16-sample segments (26, 77, 102 and 51 of the 256), 7.78
+samples a segment on average. With two lanes this takes 3.89 lane cycles
+against at least 2 transform cycles per pair, so the ideal rate is 2.0
+samples a cycle. Bank conflicts, off-tile samples (which
 cost nothing but a lane slot) and the per-particle overhead of the sequencer
 take it down. The reference model estimates the rate for a lane count and a
 bank hash, and the largest conflict rate that still gives 1.6 samples a cycle
@@ -91,7 +92,8 @@ Sample ``j``, for ``j`` from 0 to ``n - 1``, lies at ``Q = A + j * S``, with
 ``X, Y, Z`` its components.
 
 Reciprocal depth. A sample is *behind* when ``Z < (Z_NEAR << 4)``. Otherwise
-``Z`` is at least 16. With ``lz`` the position of its leading one (4 to 25)::
+``Z`` is at least 16. With ``lz`` the position of its leading one (4 to 21,
+since a sample lies between its endpoints)::
 
     M   = (Z << (15 - lz))  if lz <= 15  else  (Z >> (lz - 15))   # 2^15 .. 2^16 - 1
     idx = (M >> 9) & 63
@@ -101,7 +103,11 @@ Reciprocal depth. A sample is *behind* when ``Z < (Z_NEAR << 4)``. Otherwise
     XN  = sat16((X * Y1) >> (lz + 2))      # x / z, Q2.14
     YN  = sat16((Y * Y1) >> (lz + 2))
 
-Lens. A sample is *wide* when ``R2 > R2_MAX``::
+Lens. A sample is *wide* when ``R2 > R2_MAX``. ``R2_MAX`` must lie below the
+lens model's turning point, where the distorted radius stops growing
+(``1 / (3 |K1|)`` when ``K2`` is 0); otherwise a sample far off axis can fold
+back onto the tile. For a sample that is not wide, ``R2`` fits 16 bits, so
+``R4`` may be computed from ``R2`` clamped to 16 bits::
 
     R2 = (XN * XN + YN * YN) >> 14
     R4 = (R2 * R2) >> 14

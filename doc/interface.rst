@@ -80,7 +80,10 @@ The banks hold exactly one tile, so the SoC must send a frame's tile before
 the frame's start and may send the next tile only after the frame's last score
 has transferred. A beat accepted while a frame runs is still written, and
 ``STATUS.TILE_IN_FRAME`` is set, because the scores of that frame can then mix
-old and new pixels. A score computed from a sample read in the same cycle as a
+old and new pixels. The bit is set when the beat is written to the banks
+while ``STATUS.BUSY`` is high. The write takes place in the second cycle after
+the beat is accepted, so a beat accepted one cycle before the start sets the
+bit, and beats accepted in the last two cycles of a frame do not. A score computed from a sample read in the same cycle as a
 write of the same word uses the new word: the write wins the bank and the read
 is repeated in the next cycle.
 
@@ -124,7 +127,11 @@ Length errors are handled as follows, and each sets ``STATUS.LOAD_ERR``:
   word is written.
 
 ``load_ready`` is high only while the core domain is out of reset and no frame
-runs (``STATUS.BUSY`` low). A start waits until no record is open and the last
+runs (``STATUS.BUSY`` low). It is registered, so it falls in the cycle after
+``STATUS.BUSY`` rises. Beats accepted at the start and in the cycle after it
+are held in the load port and unpacked only after the frame ends, so no memory
+word is written during a frame. While the load port still holds such beats,
+``load_ready`` stays low for up to two cycles after ``STATUS.BUSY`` falls. A start waits until no record is open and the last
 word has been written (see `Frame control`_).
 
 The records of the next frame may be offered only after the first score of
@@ -167,7 +174,9 @@ scores every particle ``0`` to ``NUM_PART`` against every segment ``0`` to
 ``NUM_SEG``. ``STATUS.BUSY`` falls, and ``FRAME_COUNT`` increments, when the
 last particle's score has entered the score FIFO. A start written while
 ``STATUS.BUSY`` is high is ignored and sets ``STATUS.START_ERR``. Registers
-written during a frame take effect at the next start.
+written during a frame take effect at the next start. A start written while an
+earlier start still waits for the load port joins that start and does not
+set ``STATUS.START_ERR``.
 
 Registers
 ---------
@@ -254,16 +263,17 @@ beats go into the forward buffer, which is two beats deep. The buffer drains
 in every cycle in which no beat is appended to it, that is, in idle input
 cycles and in the slots of accesses taken off the ring. Beats are never
 dropped, and every message leaves in the order in which it arrived, with the
-bridge response placed between two messages. The bridge holds one access at a
-time, so a response waits at most until the first idle input beat after the
-buffer has drained. A master that expects a response must therefore leave at
-least two idle beats in every 32 after an access to this block.
+bridge response placed between two messages. The two slots of the taken
+access drain the forward buffer, so the buffer is always empty when a
+response is ready, and the response leaves at the next message boundary, at
+most one cycle later. The master needs no idle beats for it.
 
 A read of a register returns the value it holds when the ``clk_core`` domain
-performs the access. From the access's last beat at ``ring_in`` to the first
-beat of its response at ``ring_out`` takes about 8 ``clk_ring`` cycles
-(two two-flop synchronisers, the register access and the ring registers), and
-the bridge is free again about 4 ``clk_ring`` cycles later.
+performs the access. A response with status *busy* or *core in reset*, and
+every write response, carries 0 in its data beat. From the data beat of an
+access at ``ring_in`` to the header of its response at ``ring_out`` takes 6
+``clk_ring`` cycles, or 7 when a synchroniser takes an extra cycle, and the
+bridge is free again 2 to 3 cycles after that.
 
 Resets
 ------
@@ -285,19 +295,25 @@ register bridge is cleared only while both domains are in reset.
 A core reset alone clears every register, counter, status bit, pipeline
 stage, FIFO entry and the output register of the ``clk_core`` domain, and
 aborts any frame. The tile, pose and segment memories keep their contents.
-``tile_ready``, ``load_ready`` and ``score_valid`` are low from the second
-``clk_core`` edge after ``rst_core_n`` falls until the second edge after it
-rises. A beat accepted in the two cycles before the reset takes effect is
-discarded with it. The ring keeps forwarding. An access that the core half of
+``tile_ready``, ``load_ready`` and ``score_valid`` are low from the third
+``clk_core`` edge after ``rst_core_n`` falls until the third edge after it
+rises. The first two edges fill the synchroniser and the third clears the
+port registers. A tile or load beat accepted at that third edge is discarded
+with the reset, and beats accepted before it are still processed. Scores held
+in the FIFO and the output register are lost. The ring keeps forwarding. An access that the core half of
 the bridge sees while the core is in reset is answered with status
 *core in reset* and performs nothing. An access that the core performed before
 the reset keeps its data and gets status *done*.
 
 A ring reset alone clears the ring node, its forward buffer and the ring half
 of the bridge. Messages inside the node are lost and ``ring_out_valid`` is low
-from the second ``clk_ring`` edge after ``rst_ring_n`` falls until the second
-edge after it rises. Beats that arrive in that time are ignored, so a master
-must start no message then. An access in flight is not answered. It is
+from the third ``clk_ring`` edge after ``rst_ring_n`` falls until the third
+edge after it rises. Beats sampled from the second edge after the fall up to
+the first edge after the rise are ignored, so a master must start no message
+then. A message that is passing the node when the reset takes effect can
+leave it cut after its header, so no traffic may pass this node from two
+``clk_ring`` cycles before ``rst_ring_n`` falls, unless the whole ring is
+reset together. An access in flight is not answered. It is
 performed if its request reached the core before the reset, and otherwise not;
 the master must read back to find out. After the reset the bridge stays busy
 until the core half has dropped its acknowledge, and accesses in that window

@@ -1,9 +1,8 @@
-// Bank arbiter: tile bank reads for the read stage, tile writes, served mask.
+// Bank arbiter: tile bank reads for the read stage, tile writes and the served mask.
 // Each bank reads the word of its lowest unserved requesting lane, and every
-// lane on that word shares the read. Granted lanes are marked in the served
-// mask while the stall holds the group, so the next cycle serves the rest. A
-// tile write always takes its bank, and no read issues in a cycle stalled by a
-// tile write or by the score FIFO.
+// lane on that word shares the read. Lanes served during a stall are marked in
+// the served mask, so the next cycle serves the rest. A tile write always
+// takes its bank, and no read issues in a cycle stalled by a write or the FIFO.
 module ele_bank_arbiter #(
   parameter LANES = 2
 ) (

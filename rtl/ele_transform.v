@@ -1,9 +1,8 @@
 // Transform unit: R * P + t for both endpoints, then the step and the first sample.
-// Nine multipliers take one endpoint a cycle, each over two stages, and the
-// three products of a row are summed in a third. The translation enters the
-// first product of each row as an addend of t << 14, which the truncation by
-// 2^10 leaves exact. The first endpoint waits in a register for the second,
-// and the last stage forms S = D >> lg and A = C0 + (S >> 1) for the queue.
+// Nine multipliers take one endpoint a cycle over two stages, and a third
+// stage sums each row. The translation enters the first product of a row as
+// t << 14, which the truncation by 2^10 leaves exact. The first endpoint waits
+// for the second, and S = D >> lg and A = C0 + (S >> 1) go to the pair queue.
 module ele_transform (
   input  wire         clk,
   input  wire         rst,

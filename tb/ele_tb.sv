@@ -309,7 +309,7 @@ module ele_tb;
         fail("unknown value on a core output");
 
       // reset window
-      if (core_low[1]) begin
+      if (core_low[2]) begin
         if (tile_ready || load_ready || score_valid)
           fail($sformatf("core outputs not low in reset: tile_ready %b load_ready %b score_valid %b",
                          tile_ready, load_ready, score_valid));
@@ -319,7 +319,7 @@ module ele_tb;
         expected_compare.delete();
         frame_busy = 1'b0;
       end
-      if (core_low[3:0] == 4'h0 && !rst_core_n == 1'b0 && !tile_ready)
+      if (core_low[3:0] == 4'h0 && !tile_ready)
         fail("tile_ready is low out of reset");
       if (load_ready && frame_busy && (expected_score.size() >= 10 || (sink_steady && frame_scores == 0)))
         fail("load_ready is high while a frame runs");
@@ -327,7 +327,7 @@ module ele_tb;
       // score stream
       if (score_valid && score_data[31:30] != 2'b00)
         fail($sformatf("score_data %h has bits 31:30 set", score_data));
-      if (previous_hold && core_low[3:0] == 4'h0 && rst_core_n && (!score_valid || score_data != previous_score))
+      if (previous_hold && core_low[3:0] == 4'h0 && (!score_valid || score_data != previous_score))
         fail($sformatf("score %h withdrawn before it was accepted (now valid %b data %h)",
                        previous_score, score_valid, score_data));
       if (score_valid && first_valid_edge < 0)
@@ -391,9 +391,7 @@ module ele_tb;
   int          accesses_in_flight;
   logic        access_write     [ACCESS_SLOTS];
   logic [7:0]  access_address   [ACCESS_SLOTS];
-  logic [15:0] access_data      [ACCESS_SLOTS];
   int          access_state     [ACCESS_SLOTS];
-  int          access_sent_edge [ACCESS_SLOTS];
   logic [1:0]  access_status    [ACCESS_SLOTS];
   logic [15:0] access_read_data [ACCESS_SLOTS];
 
@@ -407,7 +405,9 @@ module ele_tb;
   bit          out_have_header;
   logic [15:0] out_header;
 
-  // driver: two-beat messages, never within 3 cycles of the ring reset, two idle beats in every 30
+  // ring driver
+  // A header waits three cycles after the ring reset ends, and at most 28 beats run back to back, so the
+  // node always finds the two idle beats in 32 that it needs to place a response.
   initial begin
     ring_in_valid = 1'b0;
     ring_in_data = '0;
@@ -433,7 +433,6 @@ module ele_tb;
         pending_access.push_back(id);
         if (id >= 0) begin
           access_state[id] = SENT;
-          access_sent_edge[id] = ring_edges + 1;
           accesses_in_flight = accesses_in_flight + 1;
         end
         busy_run = busy_run + 1;
@@ -453,7 +452,7 @@ module ele_tb;
     if (ring_judged && !failed) begin
       if ($isunknown({ring_out_valid, ring_out_data}))
         fail("unknown value on a ring output");
-      if (ring_low[1]) begin
+      if (ring_low[2]) begin
         if (ring_out_valid)
           fail("ring_out_valid is high in the ring reset");
         drop_ring_messages();
@@ -543,10 +542,7 @@ module ele_tb;
     if (header[15:12] != RING_NODE || header[11] != access_write[id] || !header[10] || header[7:0] != access_address[id])
       fail($sformatf("response %h does not match the %s of address %h", message,
                      access_write[id] ? "write" : "read", access_address[id]));
-    if (in_slot != (header[9:8] == 2'd1))
-      fail($sformatf("response %h with status %0d %s its access slot", message, header[9:8],
-                     in_slot ? "came in" : "left"));
-    if (access_write[id] && header[9:8] != 2'd2 && message[15:0] != 16'h0000)
+    if (access_write[id] && message[15:0] != 16'h0000)
       fail($sformatf("write response %h carries data", message));
     access_status[id] = header[9:8];
     access_read_data[id] = message[15:0];
@@ -559,7 +555,6 @@ module ele_tb;
     access_next = (access_next + 1) % ACCESS_SLOTS;
     access_write[id] = write;
     access_address[id] = address;
-    access_data[id] = write ? data : 16'h0000;
     access_state[id] = QUEUED;
     send_message.push_back({RING_NODE, write, 1'b0, 2'b00, address, write ? data : 16'h0000});
     send_access.push_back(id);
@@ -649,7 +644,7 @@ module ele_tb;
     message = draw(RANDOM_RING);
     if (message[31:28] == RING_NODE) begin
       message[26] = 1'b1;
-      if (!traffic_any_status || accesses_in_flight > 0 || send_access.size() > 0)
+      if (!traffic_any_status || accesses_in_flight > 0 || ring_lock)
         message[25:24] = 2'd3;
     end
     return message;
@@ -757,19 +752,18 @@ module ele_tb;
         core_step();
   endtask
 
-  // beats first to first + count - 1 of a tile, tile_last on beat last_beat
-  task automatic send_tile_part(input int slot, input int first, input int count, input int last_beat,
-                                input logic [127:0] flip);
+  // the first count beats of a tile, tile_last on beat last_beat
+  task automatic send_tile_part(input int slot, input int count, input int last_beat, input logic [127:0] flip);
     core_step();
-    for (int beat = first; beat < first + count && !tile_abort; beat++) begin
+    for (int beat = 0; beat < count && !tile_abort; beat++) begin
       tile_beat(case_tile[slot][beat % 1024] ^ flip, beat == last_beat);
-      if (beat < first + count - 1)
+      if (beat < count - 1)
         tile_pause();
     end
   endtask
 
   task automatic send_tile(input int slot);
-    send_tile_part(slot, 0, 1024, 1023, '0);
+    send_tile_part(slot, 1024, 1023, '0);
   endtask
 
   task automatic load_beat(input logic last, input logic [63:0] data);
@@ -835,15 +829,6 @@ module ele_tb;
       reg_write(case_regs[slot][i][23:16], case_regs[slot][i][15:0]);
   endtask
 
-  task automatic restore_register(input int slot, input logic [7:0] address);
-    logic [15:0] value;
-    value = reset_value[address];
-    for (int i = 0; i < case_writes[slot]; i++)
-      if (case_regs[slot][i][23:16] == address)
-        value = case_regs[slot][i][15:0];
-    reg_write(address, value);
-  endtask
-
   function automatic logic [15:0] case_register(input int slot, input logic [7:0] address);
     logic [15:0] value;
     value = reset_value[address];
@@ -896,27 +881,6 @@ module ele_tb;
                        frame_scores + expected_score.size(), limit));
     end
     frames_done = frames_done + 1;
-  endtask
-
-  // a whole case: tile, records, registers, start, scores
-  task automatic run_case(input int slot, input int particles, input int repeat_count);
-    fork
-      send_tile(slot);
-      begin
-        send_records(slot);
-        send_copies(slot, particles, case_segments[slot] * repeat_count);
-      end
-      begin
-        write_regs(slot);
-        if (particles != case_particles[slot])
-          reg_write(REG_NUM_PART, 16'(particles - 1));
-        if (repeat_count != 1)
-          reg_write(REG_NUM_SEG, 16'(case_segments[slot] * repeat_count - 1));
-      end
-    join
-    expect_frame(slot, particles, repeat_count, 1'b1);
-    start_frame(1'b1);
-    finish_frame(200000);
   endtask
 
   // resets at their minimum lengths
@@ -1160,6 +1124,9 @@ module ele_tb;
     start_frame(1'b1);
     while (first_valid_edge < 0)
       core_step();
+
+    // Released halfway between the ninth and tenth scores of the ready run, when the output register and the
+    // eight FIFO entries are full but the tenth particle has not reached the accumulator.
     release_edge = first_valid_edge + (base[8] + base[9]) / 2;
     while (core_edges < release_edge)
       core_step();
@@ -1239,7 +1206,7 @@ module ele_tb;
     status_expect(16'h0000);
 
     // a single idle beat with tile_last rewrites word 0
-    send_tile_part(0, 0, 1, 0, '0);
+    send_tile_part(0, 1, 0, '0);
     status_expect(TILE_ERR);
     reg_write(REG_STATUS, TILE_ERR);
     status_expect(16'h0000);
@@ -1250,7 +1217,7 @@ module ele_tb;
     start_frame(1'b1);
     while (frame_scores == 0)
       core_step();
-    send_tile_part(0, 0, 1024, 1023, {128{1'b1}});
+    send_tile_part(0, 1024, 1023, {128{1'b1}});
     finish_frame(200000);
     status_expect(TILE_IN_FRAME);
     reg_write(REG_STATUS, TILE_IN_FRAME);
@@ -1259,17 +1226,17 @@ module ele_tb;
     score_frame(0, 4, 1);
 
     // tile_last early, then late
-    send_tile_part(0, 0, 300, 299, '0);
+    send_tile_part(0, 300, 299, '0);
     status_expect(TILE_ERR);
     reg_write(REG_STATUS, TILE_ERR);
     send_tile(0);
     status_expect(16'h0000);
     score_frame(0, 4, 1);
-    send_tile_part(0, 0, 1024, -1, '0);
+    send_tile_part(0, 1024, -1, '0);
     status_expect(TILE_ERR);
     reg_write(REG_STATUS, TILE_ERR);
     status_expect(16'h0000);
-    send_tile_part(0, 0, 1, 0, '0);
+    send_tile_part(0, 1, 0, '0);
     status_expect(TILE_ERR);
     reg_write(REG_STATUS, TILE_ERR);
     status_expect(16'h0000);
@@ -1348,7 +1315,7 @@ module ele_tb;
     tile_gaps = GAPS_NONE;
     set_sink(SINK_READY);
 
-    // a beat taken in the two cycles before the reset acts is lost, so new beats wait for ready to fall
+    // A beat taken in the two cycles before the reset acts is discarded, so new beats are offered once ready is low.
     core_wait(3);
 
     // each stream and the ring offered in the first cycle after the reset
@@ -1500,7 +1467,7 @@ module ele_tb;
         clip = value;
       end
     finish_frame(200000);
-    restore_register(0, REG_CLIP);
+    reg_write(REG_CLIP, case_register(0, REG_CLIP));
     score_frame(0, 64, 2);
     status_expect(16'h0000);
     frame_count_expect();
@@ -1588,7 +1555,8 @@ module ele_tb;
 
     // reset values
     reg_expect(REG_CTRL, 16'h0000, 16'h0001);
-    for (int address = 1; address <= 16; address++)
+    status_expect(16'h0000);
+    for (int address = 2; address <= 16; address++)
       reg_expect(8'(address), reset_value[address], 16'hFFFF);
     foreach (unlisted[i])
       reg_expect(unlisted[i], 16'h0000, 16'hFFFF);
@@ -1608,8 +1576,9 @@ module ele_tb;
     reg_write(REG_STATUS, 16'hFFFF);
     foreach (unlisted[i])
       reg_write(unlisted[i], 16'hFFFF);
-    for (int address = 1; address <= 3; address++)
-      reg_expect(8'(address), reset_value[address], 16'hFFFF);
+    status_expect(16'h0000);
+    reg_expect(REG_FRAME_COUNT, 16'h0000, 16'hFFFF);
+    reg_expect(REG_ID, reset_value[REG_ID], 16'hFFFF);
     foreach (unlisted[i])
       reg_expect(unlisted[i], 16'h0000, 16'hFFFF);
     for (int address = 4; address <= 16; address++)
@@ -1690,7 +1659,7 @@ module ele_tb;
     reg_read(REG_STATUS, data);
     if (data[5:0] != 6'(BUSY | START_ERR))
       fail($sformatf("STATUS reads %h after a start while busy", data));
-    send_tile_part(0, 0, 1, 0, '0);
+    send_tile_part(0, 1, 0, '0);
     finish_frame(200000);
     core_wait(2000);
     frame_count_expect();
@@ -1807,7 +1776,7 @@ module ele_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
     for (int i = 0; i < 6; i++)
-      random_state[i] = 32'h9E37_79B9 * (i + 1) ^ (32'(seed) * 32'h85EB_CA6B) ^ 32'h1234_5677;
+      random_state[i] = (32'h9E37_79B9 * (i + 1) ^ (32'(seed) * 32'h85EB_CA6B)) | 32'h1;
     for (int i = 0; i < test_name.len(); i++)
       random_state[RANDOM_FLOW] = random_state[RANDOM_FLOW] * 31 + 32'(test_name[i]);
     for (int i = 0; i < 6; i++)

@@ -31,7 +31,7 @@ module ele #(
   output wire         ring_out_valid,
   output wire [15:0]  ring_out_data,
 
-  // test; the chains are stitched in the layout
+  // test, chains stitched in the layout
   input  wire         scan_en,
   input  wire         test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -190,7 +190,7 @@ module ele #(
     .scan_en      (scan_en)
   );
 
-  // pose and segment buffers: the load port writes while idle, the sequencer reads while busy
+  // pose and segment buffers, written by the load port while idle and read by the sequencer while busy
   wire         pose_read;
   wire [5:0]   pose_read_address;
   wire [255:0] pose_read_data;

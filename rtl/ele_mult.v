@@ -4,7 +4,7 @@
 // register the pair and add it in the next stage, so a multiply takes two.
 module ele_mult #(
   parameter A_WIDTH  = 16,
-  // an unsigned a with a signed b is not supported: pass a with a zero bit on top
+  // an unsigned a with a signed b is not supported, so pass a with a zero bit on top
   parameter A_SIGNED = 1,
   parameter B_WIDTH  = 16,
   parameter B_SIGNED = 1,

@@ -127,7 +127,7 @@ module ele_scoring #(
     tag_5 <= tag_4;
   end
 
-  // stage 0 is the scoring stage: it takes the pixel from the read buffer
+  // stage 0, the scoring stage, takes the pixel from the read buffer
   reg  [LANES-1:0]   on_tile_0;
   reg  [7*LANES-1:0] column_0;
   reg  [6*LANES-1:0] row_0;

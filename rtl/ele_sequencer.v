@@ -63,7 +63,9 @@ module ele_sequencer (
   wire last_segment  = segment == num_seg;
   wire last_particle = particle == num_part;
 
-  assign pose_read    = running & pose_needed & ~fetched & ~second_valid & ~segment_returning;
+  reg  endpoint_valid_q;
+
+  assign pose_read    = running & pose_needed & ~fetched & ~second_valid & ~endpoint_valid_q & ~segment_returning;
   assign segment_read = running & ~pose_needed & ~segment_returning & (~fetched | consume);
 
   assign pose_read_address    = particle;
@@ -216,13 +218,47 @@ module ele_sequencer (
     second_particle   <= fetched_particle;
   end
 
-  assign endpoint_valid  = consume | second_valid;
-  assign endpoint_second = second_valid;
-  assign endpoint        = second_valid ? second_point : segment_word[47:0];
+  // endpoint register, so the multipliers start from a flop
+  reg        endpoint_second_q;
+  reg [47:0] endpoint_q;
+  reg [1:0]  code_q;
+  reg        last_q;
+  reg        frame_last_q;
+  reg [5:0]  particle_q;
+  wire       clk_endpoint;
+
+  always @(posedge clk_control) begin
+    if (rst) begin
+      endpoint_valid_q  <= 1'b0;
+      endpoint_second_q <= 1'b0;
+    end else begin
+      endpoint_valid_q  <= consume | second_valid;
+      endpoint_second_q <= second_valid;
+    end
+  end
+
+  ele_clock_gate u_gate_endpoint (
+    .clk       (clk),
+    .enable    ((advance & (consume | second_valid)) | rst),
+    .scan_en   (scan_en),
+    .gated_clk (clk_endpoint)
+  );
+
+  always @(posedge clk_endpoint) begin
+    endpoint_q   <= second_valid ? second_point : segment_word[47:0];
+    code_q       <= second_code;
+    last_q       <= second_last;
+    frame_last_q <= second_frame_last;
+    particle_q   <= second_particle;
+  end
+
+  assign endpoint_valid  = endpoint_valid_q;
+  assign endpoint_second = endpoint_second_q;
+  assign endpoint        = endpoint_q;
   assign pose            = pose_word;
-  assign pair_code       = second_code;
-  assign pair_last       = second_last;
-  assign pair_frame_last = second_frame_last;
-  assign pair_particle   = second_particle;
+  assign pair_code       = code_q;
+  assign pair_last       = last_q;
+  assign pair_frame_last = frame_last_q;
+  assign pair_particle   = particle_q;
 
 endmodule

@@ -229,41 +229,49 @@ module ele_transform (
     first_camera <= camera_3;
   end
 
-  // stage 4: D = C1 - C0, its lowest bit always shifted out
-  /* verilator lint_off UNUSEDSIGNAL */
-  reg [74:0] difference_4;
-  /* verilator lint_on UNUSEDSIGNAL */
+  // stage 4: step S = (C1 - C0) >> lg, the lowest bit of the difference always shifted out
+  reg [74:0] step_4;
   reg [71:0] first_4;
 
+  genvar component;
+
+  generate
+    for (component = 0; component < 3; component = component + 1) begin : gen_step
+      /* verilator lint_off UNUSEDSIGNAL */
+      wire [24:0] difference = {camera_3[24*component + 23], camera_3[24*component +: 24]} - {first_camera[24*component + 23], first_camera[24*component +: 24]};
+      /* verilator lint_on UNUSEDSIGNAL */
+      reg  [24:0] step;
+
+      always @* begin
+        case (tag_3[9:8])
+          2'd0:    step = {{1{difference[24]}}, difference[24:1]};
+          2'd1:    step = {{2{difference[24]}}, difference[24:2]};
+          2'd2:    step = {{3{difference[24]}}, difference[24:3]};
+          default: step = {{4{difference[24]}}, difference[24:4]};
+        endcase
+      end
+
+      always @(posedge clk_tag[3]) begin
+        step_4[25*component +: 25] <= step;
+      end
+    end
+  endgenerate
+
   always @(posedge clk_tag[3]) begin
-    for (axis = 0; axis < 3; axis = axis + 1)
-      difference_4[25*axis +: 25] <= {camera_3[24*axis + 23], camera_3[24*axis +: 24]} - {first_camera[24*axis + 23], first_camera[24*axis +: 24]};
     first_4 <= first_camera;
   end
 
-  // stage 5: step and first sample, into the queue
-  reg [74:0] step;
+  // stage 5: first sample A = C0 + (S >> 1), into the queue
   reg [77:0] start_point;
-  reg [23:0] difference;
-  reg [24:0] half_step;
 
   always @* begin
-    for (axis = 0; axis < 3; axis = axis + 1) begin
-      difference = difference_4[25*axis + 1 +: 24];
-      case (tag_4[9:8])
-        2'd0:    step[25*axis +: 25] = {{1{difference[23]}}, difference};
-        2'd1:    step[25*axis +: 25] = {{2{difference[23]}}, difference[23:1]};
-        2'd2:    step[25*axis +: 25] = {{3{difference[23]}}, difference[23:2]};
-        default: step[25*axis +: 25] = {{4{difference[23]}}, difference[23:3]};
-      endcase
-      half_step = {step[25*axis + 24], step[25*axis + 1 +: 24]};
-      start_point[26*axis +: 26] = {{2{first_4[24*axis + 23]}}, first_4[24*axis +: 24]} + {half_step[24], half_step};
-    end
+    for (axis = 0; axis < 3; axis = axis + 1)
+      start_point[26*axis +: 26] = {{2{first_4[24*axis + 23]}}, first_4[24*axis +: 24]} + {{2{step_4[25*axis + 24]}}, step_4[25*axis + 1 +: 24]};
   end
 
   assign out_valid      = valid_4;
   assign out_start      = start_point;
-  assign out_step       = step;
+  assign out_step       = step_4;
   assign out_code       = tag_4[9:8];
   assign out_last       = tag_4[7];
   assign out_frame_last = tag_4[6];

@@ -1,0 +1,61 @@
+# Wismar-ELE on ASAP7, settings by stage of OpenROAD-flow-scripts
+
+export DESIGN_NAME     = ele
+export DESIGN_NICKNAME = ele
+export PLATFORM        = asap7
+
+export ELE_FLOW = $(abspath $(dir $(DESIGN_CONFIG)))
+export ELE_ROOT = $(abspath $(ELE_FLOW)/..)
+
+# SRAM views, read in every corner
+ELE_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                 $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+ELE_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                 $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export ADDITIONAL_LEFS = $(ELE_MACRO_LEFS)
+export ADDITIONAL_LIBS = $(ELE_MACRO_LIBS)
+
+# Constraints
+# The flow reads the functional SDC with the scan controls left free, so that
+# placement and repair also see the shift paths. Sign-off reads both modes.
+export SDC_FILE      = $(ELE_FLOW)/sdc/ele_func.sdc
+export ELE_SCAN_FREE = 1
+
+# Synthesis
+export VERILOG_FILES    = $(sort $(wildcard $(ELE_ROOT)/rtl/*.v))
+export CORNER           = WC
+export ASAP7_USE_VT     = LVT RVT SLVT
+export ADDER_MAP_FILE   =
+export SYNTH_ARGS       = -noabc
+
+# Floorplan
+export PRE_FLOORPLAN_TCL   = $(ELE_FLOW)/scripts/core_size.tcl
+export ELE_UTILIZATION     = 0.54
+export ELE_ASPECT_RATIO    = 1.5
+export POST_FLOORPLAN_TCL  = $(ELE_FLOW)/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(ELE_FLOW)/scripts/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(ELE_FLOW)/scripts/io_pins.tcl
+export IO_PLACER_H         = M4
+export IO_PLACER_V         = M5
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export PDN_TCL             = $(ELE_FLOW)/scripts/pdn.tcl
+
+# Routing layers, signals only up to M7
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement and timing repair, both corners
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ELE_MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ELE_MACRO_LIBS)
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_DETAIL_PLACE_TCL  = $(ELE_FLOW)/scripts/connect_supplies.tcl
+
+# Reports come from the placement gate, which saves about half a minute a stage
+export SKIP_REPORT_METRICS = 1
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(ELE_FLOW)/scripts/supply_layer_rc.tcl

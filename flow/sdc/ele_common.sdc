@@ -1,0 +1,61 @@
+# Wismar-ELE, constraints shared by every mode (ps, fF)
+
+proc port_budget {clock delay inputs outputs args} {
+    if {[llength $inputs]} {
+        set_input_delay -max $delay {*}$clock {*}$args $inputs
+        set_input_delay -min 0 {*}$clock {*}$args $inputs
+    }
+    if {[llength $outputs]} {
+        set_output_delay -max $delay {*}$clock {*}$args $outputs
+        set_output_delay -min 0 {*}$clock {*}$args $outputs
+    }
+}
+
+# Chains 0 to 14 shift on clk_core, chain 15 on clk_ring.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+
+# Drive and load at the ports
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM views are typical only, so their cells get 10% each way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+
+# Resets
+# rst_core_n and rst_ring_n are asynchronous and each enters a two-flop
+# synchroniser, so the path gets one clk_core period and no hold check.
+set reset_inputs [get_ports {rst_core_n rst_ring_n}]
+set synchronisers [get_pins -hier *sync_q1*/D]
+set_max_delay -ignore_clock_latency 1000 -from $reset_inputs -to $synchronisers
+set_false_path -hold -from $reset_inputs -to $synchronisers
+
+# Register bridge, clk_ring and clk_core
+# The request, acknowledge and ring reset levels cross into two-flop
+# synchronisers, and each crossing gets one clk_core period and no hold check.
+set bridge_synchronisers [get_pins -hier *u_bridge*sync_q1*/D]
+set_max_delay -ignore_clock_latency 1000 -to $bridge_synchronisers
+set_false_path -hold -to $bridge_synchronisers
+
+# The address and write data are held stable from before the request rises
+# until after the acknowledge has fallen, so the same bound applies.
+set ring_held [get_cells -hier {*u_bridge*held_write* *u_bridge*held_address*}]
+set core_registers [all_registers -clock clk_core]
+set_max_delay -ignore_clock_latency 1000 -from $ring_held -to $core_registers
+set_false_path -hold -from $ring_held -to $core_registers
+
+# The read data and status are held stable from before the acknowledge rises
+# until the next request, so the same bound applies.
+set core_held [get_cells -hier {*u_bridge*held_read_data* *u_bridge*held_status*}]
+set ring_registers [all_registers -clock clk_ring]
+set_max_delay -ignore_clock_latency 1000 -from $core_held -to $ring_registers
+set_false_path -hold -from $core_held -to $ring_registers

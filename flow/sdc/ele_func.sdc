@@ -1,0 +1,48 @@
+# Wismar-ELE, functional mode (ps, fF)
+
+# clk_core
+create_clock -name clk_core -period 1000 [get_ports clk_core]
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# clk_ring
+create_clock -name clk_ring -period 4000 [get_ports clk_ring]
+set_clock_uncertainty -setup 120 [get_clocks clk_ring]
+set_clock_uncertainty -hold 8 [get_clocks clk_ring]
+
+# Test controls
+# The flow sets ELE_SCAN_FREE and leaves both inputs free, so that placement
+# and hold repair also work on the shift paths.
+if {![info exists ::env(ELE_SCAN_FREE)]} {
+    # Functional operation never shifts, so every scan flop takes D.
+    set_case_analysis 0 [get_ports scan_en]
+    # Without test_mode the resets come from their synchronisers and the
+    # clock gates follow their enables.
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+source flow/sdc/ele_common.sdc
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set ring [at_mean_arrival clk_ring]
+
+# tile stream, west edge
+port_budget $core 650 [get_ports {tile_valid tile_last tile_data[*]}] [get_ports tile_ready]
+
+# pose and segment stream, south edge
+port_budget $core 450 [get_ports {load_valid load_last load_data[*]}] [get_ports load_ready]
+
+# score stream, south edge
+port_budget $core 500 [get_ports score_ready] [get_ports {score_valid score_data[*]}]
+
+# register ring, north edge
+port_budget $ring 1600 [get_ports {ring_in_valid ring_in_data[*]}] [get_ports {ring_out_valid ring_out_data[*]}]
+
+# scan ports, half of their clock
+# scan_en and test_mode reach the clk_ring flops too, but take clk_core
+# alone, because a second clock would pair a ring launch with a core capture.
+port_budget $core 500 [get_ports {scan_en test_mode}] {}
+port_budget $core 500 $core_scan_in $core_scan_out
+port_budget $ring 2000 [get_ports scan_in[15]] [get_ports scan_out[15]]

@@ -29,3 +29,27 @@ place:
 ci-place: place
 	$(ORFS) run RUN_SCRIPT=flow/scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place
 	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+# Function and sign-off
+PLACED = $(FLOW_BUILD)/results/asap7/ele/base/3_place.odb
+
+.PHONY: model-check cases test early picture ci
+
+model-check:
+	python3 model/ele_model.py check
+
+cases:
+	python3 model/ele_model.py cases
+
+test: model-check
+	signoff run signoff/ele.toml --only lock,design,bench,mutants --out build/signoff/test
+
+early:
+	signoff run signoff/ele.toml --early $(PLACED) --out build/signoff/early
+
+# Placement picture for the README and runs/
+picture:
+	openroad -exit -no_init -python flow/scripts/write_def.py $(PLACED) build/place.def
+	klayout -zz -r scripts/layout_picture.py -rd def_file=build/place.def -rd png=runs/placement.png
+
+ci: test ci-place early

@@ -262,3 +262,129 @@ own script after the floorplan. Sixteen chains are stitched by location after
 global placement: chains 0 to 14 hold the ``clk_core`` flops, balanced, and
 chain 15 the ``clk_ring`` flops, so no chain mixes clocks. No chain ends on a
 synchroniser's first stage.
+
+Stage budget
+------------
+
+A stage has 1,000 ps at SS. About 225 ps of that is fixed: clock to output
+of an ``SDFHx1`` scan flop (87 ps), its setup (28 ps), 30 ps of setup
+uncertainty, about 40 ps of the 5% derate, 15 ps of clock variation that the
+tree does not share and 25 ps of skew. Placement adds 100 ps or more of wire
+on a multiplier. That leaves a logic budget of 600 ps per stage at synthesis,
+which holds one carry-propagate add of up to 24 bits with a 2:1 mux, or half
+a multiply. Every multiplier therefore takes two stages (a carry-save tree
+into a registered sum and carry pair, then the final add), a sum of three
+products a third, and the seed lookup and its normalisation a stage each. The
+lane has 22 stages from its input register to the bank request, and scoring
+takes five more before the accumulator.
+
+Floorplan
+---------
+
+The core is a 3:2 rectangle sized at the floorplan so that cells, tap cells
+and macros fill 54% of it. The floorplan script takes the cell area from the
+synthesised netlist, counts every flop at the area of its scan flop and adds
+an estimate of the taps. With the current RTL that is about 10,800 um2 of
+cells, 190 um2 of taps and 8,578 um2 of macros, so the core is about
+233 x 156 um, and the die adds 2.16 um on each side. The height is a multiple
+of 2.16 um, which puts every macro edge that is flush with the core on both
+the row grid and the M4 track grid. The outline will be frozen with the RTL.
+
+================ ================= ============ ==========================
+Macro            Place             Orientation  Pin edge faces
+================ ================= ============ ==========================
+u_tile_bank0..3  north, from west  MY           east, into a 10 um channel
+u_pose_ram       north-east        R0           west
+u_seg_ram        south-east        R0           west
+================ ================= ============ ==========================
+
+The tile port sits at the west edge below the tile banks, so the write bus
+runs up the channels. The lanes sit east of and below the banks, the transform
+unit and sequencer between the lanes and the east macros. Every macro keeps a
+2 um halo free of rows, and the three channels between the tile banks carry
+soft placement blockages, so repair buffers can still reach the bank pins.
+
+=================================== ====== ==========================================
+Ports                               Edge   Place
+=================================== ====== ==========================================
+tile_*                              west   below the tile banks
+clk_core, rst_core_n                south  centre
+score_*, then load_*                south  from the centre to the segment buffer
+ring_*, clk_ring, rst_ring_n        north  between the tile banks and the pose buffer
+scan_*, test_mode                   east   between the segment and pose buffers
+=================================== ====== ==========================================
+
+Signal pins are on M4 and M5, and signals route on M2 to M7.
+
+Constraints
+-----------
+
+The constraints are written in ps and fF, one file per mode with a shared
+part, arranged by clock and then by interface. Port delays count from the mean
+clock arrival at the registers.
+
+====== ========= ======== =========== ================================
+Mode   Clock     Period   Uncertainty Port delays, in and out
+====== ========= ======== =========== ================================
+func   clk_core  1000 ps  30 / 8 ps   tile 650, load 450, score 500 ps
+func   clk_ring  4000 ps  120 / 8 ps  ring 1600 ps
+shift  both      10000 ps as in func  every port 3000 ps
+====== ========= ======== =========== ================================
+
+Other ports get half of their clock's period in ``func``. ``scan_en`` and
+``test_mode`` are constrained on ``clk_core`` alone, so that a ``clk_ring``
+launch is never paired with a ``clk_core`` capture. In ``func`` both are held
+at 0 by case analysis, and in ``shift`` both at 1. The flow reads the ``func``
+file with both left free, so that placement and hold repair see the shift
+paths too. Every input is driven by ``BUFx4_ASAP7_75t_L``, every output loads
+5 fF, cells and nets are derated by 5%, and the typical-only SRAM views by
+10%. There are no clock groups, no multicycle paths and no blanket false
+paths.
+
+The tile stream leaves 350 ps inside the block in each direction:
+``tile_data`` goes pin to flop and ``tile_ready`` flop to pin. ``score_ready``
+has 500 ps to reach the output register's clock gate enable and the FIFO read
+pointer.
+
+Power grid
+----------
+
+============ ======== ========== ====================================
+Layer        Width    Pitch      Use
+============ ======== ========== ====================================
+M1, M2       0.018    0.54       followpin rails
+M5           0.12     5.4        straps, also over the macros
+M6           0.288    5.4        straps
+M7           0.544    10.8       straps
+M8, M9       1.6      21.6       straps, M9 carries the supply pins
+============ ======== ========== ====================================
+
+Widths and pitches are in um. Each macro joins the grid from its M4 supply
+pins through M5 straps of its own. The V6 cuts between M6 and M7 use a cut
+pitch of 0.078 um and the V8 cuts between M8 and M9 0.114 um, because the
+default via arrays break the spacing rules there. The workload is estimated
+at 40 to 70 mW with the six SRAMs counted at 3 mW each, about 2 W/mm2. The
+static drop limit is 3% on each rail, judged from the SoC's landing points on
+the M9 straps.
+
+Verification
+------------
+
+The testbench (``tb/ele_tb.sv``) is written from this specification and
+*Wismar-ELE interface*, reads the cases that the reference model writes into
+``tests/cases/``, and checks every score and every port rule in every cycle.
+
+================== ==============================================================
+Run                What it covers
+================== ==============================================================
+workload           two full frames back to back, rate figure, overwrite of pixel bits
+backpressure       random gaps on the input streams and random ``score_ready``
+conflicts          forced two- and three-lane bank conflicts, then tile-write and FIFO stalls
+tile               tile rewritten during scoring, lone beat, new tile mid-frame, ``tile_last`` errors
+edges              reversed and short segments, z = 0 crossings, far off axis, 2-sample segments
+reset_core         minimum core reset with the FIFO full, a conflict pending and scores queued
+reset_ring         minimum ring reset in mid-traffic and in each cycle of a bridge transfer
+reset_both (x2)    both resets together, and a core reset in each cycle of a ring access
+ring               busy answers, forwarded traffic around a response, every register, start timing
+small              smoke run
+================== ==============================================================

@@ -6,12 +6,27 @@ RTL at commit 4fba72c with each accepted lane count (flow/config.mk settings,
 ``make synth FLOW_BUILD=... VERILOG_TOP_PARAMS="LANES L"``) and counted the
 cells of ``1_2_yosys.v``.
 
-===== ====== ============= ===== ============ =============================
-Lanes Cells  Area (um2)    Flops Stall copies Model rate (bench window, H3)
-===== ====== ============= ===== ============ =============================
-2     77,538 18,615        8,447 5            1.957
-3     103,536 21,970       10,779 6           2.397
-===== ====== ============= ===== ============ =============================
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - Cells
+     - Area (um2)
+     - Flops
+     - Stall copies
+     - Model rate (bench window)
+   * - 2
+     - 77,538
+     - 18,615 (8,578 of it macros)
+     - 8,447
+     - 5
+     - 1.957
+   * - 3
+     - 103,536
+     - 21,970 (8,578 of it macros)
+     - 10,779
+     - 6
+     - 2.397
 
 Both counts exceed the plan's estimate of about 50,000 cells. Most of the
 logic is the carry-save multipliers (about 7,300 majority and 15,000 XNOR

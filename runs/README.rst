@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is one run that decided something. Timing is at SS (slow corner,
+0.63 V, 100 C) in mode ``func`` with 5% OCV, the real uncertainties and ideal
+clocks before the clock tree. Hold is at FF and is not repaired before the
+clock tree. Overflow, DRC and routed figures follow from global routing on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+     - Record
+   * - 1
+     - 4fba72c
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 77,538
+     - 10,037
+     - ``sizing.rst``
+   * - 2
+     - 4fba72c
+     - placement
+     - +30.5
+     - 0
+     - -18.5
+     - n/a
+     - n/a
+     - 76,855 *
+     - not recorded
+     - ``placement.rst``
+   * - 3
+     - 37b28bf
+     - placement
+     - +6.8
+     - 0
+     - -18.7
+     - n/a
+     - n/a
+     - 77,109
+     - 10,866
+     - ``placement.rst``
+
+The figure marked * counts every cell on a row, taps included, as the early sign-off run
+reported it.
+
+Run 1 synthesised two and three lanes to choose the lane count. Runs 2 and 3
+are the trial netlist through detailed placement on the designed floorplan.

@@ -174,4 +174,5 @@ covered yet.
      - serious
      - The clock gates' test enable is ``scan_en``, so gates follow their
        functional enable in capture.
-     - scan shift simulation (open)
+     - floorplan check in CI (every gate's test enable traced to
+       ``scan_en``); capture through the enables in a scan simulation (open)

@@ -75,3 +75,9 @@ Congestion and overflow (global routing is the next stage), hold repair, the
 clock tree, DRC of the power grid's vias and IR drop. The flow took about 23
 minutes to detailed placement on four threads, over the 15 minutes we aimed
 for in CI.
+
+The floorplan check also traces every clock gate's test enable back to
+``scan_en`` (145 gates at commit 37b28bf). It was seen to fail on a copy of
+the placed database with one gate's test enable moved to ``test_mode``::
+
+    FAIL  every clock gate's test enable comes from scan_en (145 gates, 1 otherwise {gen_lane\[0\].u_lane.u_gate_0.u_gate/SE from 'test_mode'})

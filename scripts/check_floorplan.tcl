@@ -216,6 +216,22 @@ foreach inst [$block getInsts] {
 check [expr {$plain == 0 && $scan > 0}] "every flop is a scan flop ($scan scan flops, $plain others)"
 check [expr {![llength $unhooked]}] "every scan flop shifts, SE from scan_en and SI from a scan input or a flop ([llength $unhooked] pins otherwise [lrange $unhooked 0 2])"
 
+# Clock gates open for shift only, so their enables are tested in capture
+set gates 0
+set gate_faults {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    incr gates
+    set net [[$inst findITerm SE] getNet]
+    set source [expr {$net eq "NULL" ? "" : [source_of $net]}]
+    if {$source ne "scan_en"} {
+        lappend gate_faults "[$inst getName]/SE from '$source'"
+    }
+}
+check [expr {$gates > 0 && ![llength $gate_faults]}] "every clock gate's test enable comes from scan_en ($gates gates, [llength $gate_faults] otherwise [lrange $gate_faults 0 2])"
+
 if {$failures} {
     puts "Floorplan check: $failures failures"
     exit 1

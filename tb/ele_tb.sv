@@ -93,6 +93,7 @@ module ele_tb;
   real         ring_phase_ns;
   bit          failed;
   bit          clocks_on;
+  bit          scan_window;
 
   task automatic fail(input string message);
     if (!failed) begin
@@ -304,7 +305,7 @@ module ele_tb;
   always @(negedge clk_core) begin
     tile_taken = 1'b0;
     load_taken = 1'b0;
-    if (core_judged && !failed) begin
+    if (core_judged && !failed && !scan_window) begin
       if ($isunknown({tile_ready, load_ready, score_valid, score_data}))
         fail("unknown value on a core output");
 
@@ -449,7 +450,7 @@ module ele_tb;
 
   // ring output: forwarded messages in order, responses matched to accesses
   always @(negedge clk_ring) begin
-    if (ring_judged && !failed) begin
+    if (ring_judged && !failed && !scan_window) begin
       if ($isunknown({ring_out_valid, ring_out_data}))
         fail("unknown value on a ring output");
       if (ring_low[2]) begin
@@ -822,6 +823,26 @@ module ele_tb;
       send_record(slot, pose_line[slot][p % case_particles[slot]], p);
     for (int s = case_segments[slot]; s < segments; s++)
       send_record(slot, segment_line[slot][s % case_segments[slot]], s);
+  endtask
+
+  // pose records in turn, idle cycles between records, until a score of the running frame shows
+  task automatic stream_poses(input int slot, input int idle);
+    int particle;
+    int from_edge;
+    int longest;
+    particle = 0;
+    longest = 0;
+    core_step();
+    while (first_valid_edge < 0) begin
+      from_edge = core_edges;
+      send_record(slot, pose_line[slot][particle], -1);
+      if (core_edges - from_edge > longest)
+        longest = core_edges - from_edge;
+      core_wait(idle);
+      particle = (particle + 1) % case_particles[slot];
+    end
+    if (longest < 20)
+      fail("the start found no record in flight");
   endtask
 
   task automatic write_regs(input int slot);
@@ -1496,6 +1517,40 @@ module ele_tb;
     ring_lock = 1'b0;
   endtask
 
+  // A segment record ends just before a scan shift, so its word falls due while scan_en is high and must never
+  // reach the buffer. Both resets are asserted in test mode before scan_en falls, because the shift scrambles
+  // every flop and a capture cycle could otherwise write.
+  task automatic scan_after_record(input int slot, input int index);
+    int line;
+    int core_from;
+    int ring_from;
+    line = segment_line[slot][(index + 1) % case_segments[slot]];
+    core_step();
+    load_beat(1'b0, {case_load[slot][line][63:8], 8'(index)});
+    load_beat(1'b0, case_load[slot][line + 1][63:0]);
+    load_beat(1'b1, case_load[slot][line + 2][63:0]);
+    scan_window = 1'b1;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    core_wait(8);
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    core_wait(8);
+    scan_en = 1'b0;
+    ring_wait(3);
+    test_mode = 1'b0;
+
+    core_from = core_edges;
+    ring_from = ring_edges;
+    while (core_edges < core_from + 32 || ring_edges < ring_from + 8)
+      core_step();
+    scan_window = 1'b0;
+    previous_hold = 1'b0;
+    rst_core_n = 1'b1;
+    rst_ring_n = 1'b1;
+    forget_core_state();
+  endtask
+
   task automatic run_reset_both();
     logic [15:0] data;
     logic [1:0]  status;
@@ -1541,6 +1596,18 @@ module ele_tb;
     set_sink(SINK_READY);
     write_size(0, 64, 1);
     score_frame(0, 64, 1);
+    frame_count_expect();
+
+    // every segment word in use, so a write leaked by the scan shift shows in the scores
+    traffic_mode = TRAFFIC_OFF;
+    ring_drain();
+    send_copies(0, case_particles[0], 256);
+    scan_after_record(0, 9);
+    traffic_mode = TRAFFIC_SPARSE;
+    core_wait(10);
+    expect_reset_registers();
+    write_size(0, case_particles[0], 16);
+    score_frame(0, case_particles[0], 16);
     frame_count_expect();
   endtask
 
@@ -1695,6 +1762,18 @@ module ele_tb;
       join
       finish_frame(200000);
     end
+
+    // A start among streaming records leaves the beats taken at the start in the load port until the frame ends.
+    // One and two idle cycles between records place the start at different beats of a record.
+    for (int idle = 1; idle <= 2; idle++) begin
+      expect_frame(0, 4, 1, 1'b1);
+      fork
+        start_frame(1'b1);
+        stream_poses(0, idle);
+      join
+      finish_frame(200000);
+    end
+    score_frame(0, 4, 1);
     status_expect(16'h0000);
     frame_count_expect();
   endtask
@@ -1725,6 +1804,7 @@ module ele_tb;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
+    scan_window = 1'b0;
     core_edges = 0;
     core_edge_time = 0.0;
     ring_edges = 0;

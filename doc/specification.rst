@@ -381,7 +381,7 @@ workload           two full frames back to back, rate figure, overwrite of pixel
 backpressure       random gaps on the input streams and random ``score_ready``
 conflicts          forced two- and three-lane bank conflicts, then tile-write and FIFO stalls
 tile               tile rewritten during scoring, lone beat, new tile mid-frame, ``tile_last`` errors
-edges              reversed and short segments, z = 0 crossings, far off axis, 2-sample segments
+edges              reversed and short segments, z = 0 crossings, far off axis, 2-sample segments, wide-angle lens
 reset_core         minimum core reset with the FIFO full, a conflict pending and scores queued
 reset_ring         minimum ring reset in mid-traffic and in each cycle of a bridge transfer
 reset_both (x2)    both resets together, and a core reset in each cycle of a ring access

@@ -595,6 +595,54 @@ def edges_case():
     return axis_frame(registers, [IDENTITY, yawed, moved, extreme], segments, 30)
 
 
+def lens_case():
+    """Wide-angle lens with a negative K2, samples from the axis out to R2_MAX."""
+    registers = registers_for(4, 32, K2=-164, FX=3072, FY=3072)
+    centre = (registers["CX"] / 64, registers["CY"] / 64)
+
+    def radial(angle, step, samples, depth):
+        direction = (math.cos(math.radians(angle)), math.sin(math.radians(angle)))
+        first = (centre[0] + 2 * direction[0], centre[1] + 2 * direction[1])
+        return pixel_segment(registers, first, (step * direction[0], step * direction[1]), samples, depth)
+
+    def chord(radius, angle, length, samples, depth):
+        normal = (math.cos(math.radians(angle)), math.sin(math.radians(angle)))
+        middle = (centre[0] + radius * normal[0], centre[1] + radius * normal[1])
+        step = length / (samples - 1)
+        first = (middle[0] + normal[1] * length / 2, middle[1] - normal[0] * length / 2)
+        return pixel_segment(registers, first, (-normal[1] * step, normal[0] * step), samples, depth)
+
+    # from the axis out past R2_MAX, which is about 53 pixels from the centre
+    segments = [
+        radial(0, 3.5, 16, 1000),
+        radial(180, 3.5, 16, 600),
+        radial(20, 3.4, 16, 1500),
+        radial(200, 3.4, 16, 800),
+        radial(-30, 3.6, 16, 2000),
+        radial(150, 3.6, 16, 450),
+        radial(90, 4, 8, 1000),
+        radial(-90, 4, 8, 700),
+    ]
+
+    # chords at r2 of 1.13 to 1.48 (47.5 to 53 pixels), where the K2 term is largest
+    for radius, angle, depth in ((48, -20, 1000), (49.5, 10, 500), (51, -5, 1800), (52.5, 20, 700),
+                                 (48.5, 25, 2500), (50, -25, 900), (51.5, 0, 400), (53, 8, 1200)):
+        segments.append(chord(radius, angle, 24, 16, depth))
+        segments.append(chord(radius - 0.5, 180 - angle, 24, 16, depth + 100))
+    for radius, angle, samples in ((49, 5, 8), (52, 185, 8), (50.5, -12, 4), (47.5, 170, 4),
+                                   (52, -2, 2), (50, 178, 2)):
+        segments.append(chord(radius, angle, 2.5 * samples, samples, 1100))
+
+    # near the centre
+    segments.append(pixel_segment(registers, (60, 28), (2, 1), 4, 900))
+    segments.append(pixel_segment(registers, (70, 36), (-3, 2), 2, 1300))
+
+    rolled = scene.Camera(0.0, 0.0, math.radians(4.0), (0.0, 0.0, 0.0)).pose()
+    yawed = scene.Camera(math.radians(1.5), 0.0, 0.0, (5.0, 0.0, 0.0)).pose()
+    moved = scene.Camera(0.0, math.radians(-1.2), 0.0, (10.0, -5.0, 30.0)).pose()
+    return axis_frame(registers, [IDENTITY, rolled, yawed, moved], segments, 31)
+
+
 CASES = {
     "workload_a": lambda: road_frame(11, CAMERA_A, 64, 256),
     "workload_b": lambda: road_frame(12, CAMERA_B, 64, 256),
@@ -603,6 +651,7 @@ CASES = {
     "conflict3": lambda: conflict_case(3),
     "edges": edges_case,
     "twosample": lambda: road_frame(14, CAMERA_A, 8, 64, two_sample=True),
+    "lens": lens_case,
 }
 
 RECOMMENDED_HASH = 3

@@ -1278,6 +1278,11 @@ module ele_tb;
     set_sink(SINK_RANDOM);
     prepare(1, case_particles[1], 1);
     score_frame(1, case_particles[1], 1);
+
+    load_case(0, "lens");
+    set_sink(SINK_READY);
+    prepare(0, case_particles[0], 1);
+    score_frame(0, case_particles[0], 1);
     status_expect(16'h0000);
     frame_count_expect();
   endtask

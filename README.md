@@ -30,7 +30,7 @@ placement is open.
 | Outline | 3:2, 54% at the floorplan | 233.3 x 155.5 um core, 53.85% | flow run 3, 37b28bf |
 | SLVT share | at most 32% | 3.5% of placed cells | flow run 3, 37b28bf |
 | Constraints (sdc, constrained, exceptions, taps) | sign-off early run | pass | `signoff run --early`, 4fba72c |
-| Bench, mutants | all runs pass, mutant bars | pass, 7 survivors listed below | `make test`, 37b28bf |
+| Bench, mutants | all runs pass, mutant bars | pass, 29 of 30 and 18 of 20 caught | `signoff run --only mutants`, 310836b |
 | Port budgets, skew, clock slew, IR drop, DRC, LVS, power | sign-off | not run | open |
 
 Closed: specification and interface, reference model and generated cases,
@@ -41,11 +41,11 @@ placement with the floorplan and scan checks in CI.
 Open: clock trees, scan chain stitching, hold repair, routing, GDS, the
 project's own scripts (scan shift simulation, four-state reset simulation,
 Vt share, skew, the stall and broadcast figure), coverage, gate-level
-simulation, equivalence and the full sign-off run. Seven mutants survive the
-bench (load port skid buffer and payload gating, the segment buffer's chip
-enable under `scan_en`, a reset term of a sequencer clock gate, one multiplier
-bit of the lens, and the arbiter's read enable in a stalled cycle); they wait
-for better tests.
+simulation, equivalence and the full sign-off run. Three mutants survive the
+bench (the reset term of a sequencer clock gate whose register reloads before
+every use, a read issued in a stalled cycle whose word is never taken, and the
+clock gate of the reserved pose bits); none of them changes a port, and
+`tb/pending` gives the reasons.
 
 ## Layout of the repository
 

@@ -53,9 +53,22 @@ clock tree. Overflow, DRC and routed figures follow from global routing on.
      - 77,109
      - 10,866
      - ``placement.rst``
+   * - 4
+     - 37b28bf
+     - stock clock tree, global route
+     - -38.5 (D pins), -236.4 (scan inputs)
+     - -601,553 (scan inputs included)
+     - -317.8
+     - 0
+     - n/a
+     - 81,441 *
+     - not recorded
+     - ``cts_grt_trial.rst``
 
-The figure marked * counts every cell on a row, taps included, as the early sign-off run
-reported it.
+Figures marked * count every cell on a row, taps included, as the early
+sign-off run or the detailed placer reported them.
 
 Run 1 synthesised two and three lanes to choose the lane count. Runs 2 and 3
 are the trial netlist through detailed placement on the designed floorplan.
+Run 4 is a probe of the stock clock tree and global routing on run 3's
+placement, ahead of the next stage.

@@ -51,7 +51,7 @@ clock gate of the reserved pose bits); none of them changes a port, and
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | specification (`specification.rst`), ports and registers (`interface.rst`), design review table |
+| `doc/` | specification (`specification.rst`), ports and registers (`interface.rst`), integration notes, design review table |
 | `rtl/` | the RTL, one module per file, top module `ele` |
 | `tb/` | the self-checking testbench and our own SRAM models |
 | `model/` | the bit-exact reference model; it writes `tests/cases/` |

@@ -78,4 +78,6 @@ signoff/ele.toml --only lock,design,bench,mutants`, takes the design through
 detailed placement with the placement gate and the floorplan check
 (`make ci-place`), and runs `signoff run --early` on the placed database.
 Other targets: `make synth`, `floorplan`, `place`, `cases` (regenerates
-`tests/cases/`), `picture`. The build folder is `build/`.
+`tests/cases/`), `picture`. The build folder is `build/`. A CI run from a
+clean clone took 31 minutes on four threads at commit 5586eb0, over the 20
+minutes we aim for, most of it in synthesis and placement.

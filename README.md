@@ -31,6 +31,7 @@ placement is open.
 | SLVT share | at most 32% | 3.5% of placed cells | flow run 3, 37b28bf |
 | Constraints (sdc, constrained, exceptions, taps) | sign-off early run | pass | `signoff run --early`, 4fba72c |
 | Bench, mutants | all runs pass, mutant bars | pass, 29 of 30 and 18 of 20 caught | `signoff run --only mutants`, 310836b |
+| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | `signoff run --only coverage`, 68a9a4d |
 | Port budgets, skew, clock slew, IR drop, DRC, LVS, power | sign-off | not run | open |
 
 Closed: specification and interface, reference model and generated cases,
@@ -40,7 +41,7 @@ placement with the floorplan and scan checks in CI.
 
 Open: clock trees, scan chain stitching, hold repair, routing, GDS, the
 project's own scripts (scan shift simulation, four-state reset simulation,
-Vt share, skew, the stall and broadcast figure), coverage, gate-level
+Vt share, skew, the stall and broadcast figure), coverage in CI, gate-level
 simulation, equivalence and the full sign-off run. Three mutants survive the
 bench (the reset term of a sequencer clock gate whose register reloads before
 every use, a read issued in a stalled cycle whose word is never taken, and the

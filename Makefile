@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        NUM_CORES=$(NUM_CORES) \
        DONT_USE_CELLS="$(ELE_DONT_USE)"
 
-.PHONY: synth floorplan place ci-place
+.PHONY: synth floorplan place cts grt route finish ci-place
 
 synth:
 	$(ORFS) synth
@@ -23,6 +23,19 @@ floorplan:
 
 place:
 	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+grt:
+	$(ORFS) grt
+
+route:
+	$(ORFS) route
+
+# Through detailed routing, fill, the final report and the GDS
+finish:
+	$(ORFS) finish
 
 # Placement gate for CI: the flow through placement, then the checks on the
 # placed design and on the floorplan and scan targets

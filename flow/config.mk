@@ -53,6 +53,18 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ELE_MACRO_LIBS)
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_DETAIL_PLACE_TCL  = $(ELE_FLOW)/scripts/connect_supplies.tcl
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 15
+
+# Scan chains stitched by location once the cells have their places
+export POST_GLOBAL_PLACE_TCL = $(ELE_FLOW)/scripts/scan_stitch.tcl
+
+# Clock trees: M5 wire estimate, SRAM clock pins on the register tree, and
+# timing repair only after the port budgets are read against the tree
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL            = $(ELE_FLOW)/scripts/cts_pre.tcl
+export POST_CTS_TCL           = $(ELE_FLOW)/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
 
 # Reports come from the placement gate, which saves about half a minute a stage
 export SKIP_REPORT_METRICS = 1

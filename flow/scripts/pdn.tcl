@@ -21,7 +21,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # The default via arrays break V6 spacing and the M8 to M9 cuts, so both get
 # an explicit cut pitch.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

@@ -263,6 +263,19 @@ global placement: chains 0 to 14 hold the ``clk_core`` flops, balanced, and
 chain 15 the ``clk_ring`` flops, so no chain mixes clocks. No chain ends on a
 synchroniser's first stage.
 
+Clock trees
+-----------
+
+Each clock gets one tree from its pin, built after placement with the wire
+estimate of M5. The clock gates are sinks of the upper tree and drive trees
+of their own. The six SRAM clock pins leave the clock net while the tree is
+built and then join the ungated leaf net whose driver is nearest, so that
+they are clocked with the registers around them rather than on a macro tree
+of their own. Port budgets are read again against the built tree before
+timing repair. The budget below allows 25 ps of skew between a launching and
+a capturing register, and the insertion delay of ``clk_core`` is held to
+350 ps at SS, which the SoC's tree must match.
+
 Stage budget
 ------------
 
@@ -335,10 +348,11 @@ Other ports get half of their clock's period in ``func``. ``scan_en`` and
 ``test_mode`` are constrained on ``clk_core`` alone, so that a ``clk_ring``
 launch is never paired with a ``clk_core`` capture. In ``func`` both are held
 at 0 by case analysis, and in ``shift`` both at 1. The flow reads the ``func``
-file with both left free, so that placement and hold repair see the shift
-paths too. Every input is driven by ``BUFx4_ASAP7_75t_L``, every output loads
-5 fF, cells and nets are derated by 5%, and the typical-only SRAM views by
-10%. There are no clock groups, no multicycle paths and no blanket false
+file with ``scan_en`` left free, so that hold repair also sees the shift
+paths, and with its setup cut, because ``scan_en`` never changes between
+1 GHz edges and the ``shift`` file times it at 100 MHz. Every input is driven
+by ``BUFx4_ASAP7_75t_L``, every output loads 5 fF, cells and nets are derated
+by 5%, and the typical-only SRAM views by 10%. There are no clock groups, no multicycle paths and no blanket false
 paths.
 
 The tile stream leaves 350 ps inside the block in each direction:
@@ -360,9 +374,10 @@ M8, M9       1.6      21.6       straps, M9 carries the supply pins
 ============ ======== ========== ====================================
 
 Widths and pitches are in um. Each macro joins the grid from its M4 supply
-pins through M5 straps of its own. The V6 cuts between M6 and M7 use a cut
-pitch of 0.078 um and the V8 cuts between M8 and M9 0.114 um, because the
-default via arrays break the spacing rules there. The workload is estimated
+pins through M5 straps of its own. The V6 cuts between M6 and M7 use cut
+pitches of 0.34 um across the M7 strap and 0.08 um along it, and the V8 cuts
+between M8 and M9 0.114 um, because the default via arrays break the cut
+spacing rules there. The workload is estimated
 at 40 to 70 mW with the six SRAMs counted at 3 mW each, about 2 W/mm2. The
 static drop limit is 3% on each rail, judged from the SoC's landing points on
 the M9 straps.

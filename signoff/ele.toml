@@ -22,3 +22,10 @@ sdc = ["flow/sdc/ele_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/sdc/ele_shift.sdc"]
+
+# scan chains are stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow stitches the sixteen scan chains by location after global placement; the RTL reads no scan_in and ties scan_out low"

@@ -11,14 +11,18 @@ set_clock_uncertainty -setup 120 [get_clocks clk_ring]
 set_clock_uncertainty -hold 8 [get_clocks clk_ring]
 
 # Test controls
-# The flow sets ELE_SCAN_FREE and leaves both inputs free, so that placement
-# and hold repair also work on the shift paths.
-if {![info exists ::env(ELE_SCAN_FREE)]} {
-    # Functional operation never shifts, so every scan flop takes D.
+# Functional operation never raises test_mode, so the resets come from their
+# synchronisers and the clock gates follow their enables.
+set_case_analysis 0 [get_ports test_mode]
+
+# Functional operation never shifts, so every scan flop takes D. The flow sets
+# ELE_SCAN_FREE and leaves scan_en free, so that hold repair also works on the
+# shift paths. Its setup there is cut because scan_en changes only with the
+# clocks stopped or at the 100 MHz shift rate, which the shift mode times.
+if {[info exists ::env(ELE_SCAN_FREE)]} {
+    set_false_path -setup -from [get_ports scan_en]
+} else {
     set_case_analysis 0 [get_ports scan_en]
-    # Without test_mode the resets come from their synchronisers and the
-    # clock gates follow their enables.
-    set_case_analysis 0 [get_ports test_mode]
 }
 
 source flow/sdc/ele_common.sdc

@@ -131,24 +131,34 @@ for {set c 0} {$c < 16} {incr c} {
         incr i
     }
 
-    # scan_out: the port buffer's input, else the port itself, takes the last QN
+    # scan_out: the port buffer's input takes the last QN. Where the port is
+    # tied and has no buffer, a new buffer beside the last flop drives it, so
+    # that no port meets the flop's functional net directly.
     set out_port [$block findBTerm "scan_out\[$c\]"]
     set out_net [$out_port getNet]
     set driver [ele_driver $out_net]
     set driver_inst [expr {$driver eq "" ? "" : [$driver getInst]}]
-    if {$driver_inst ne "" && [string match BUF* [[$driver_inst getMaster] getName]]} {
+    if {$driver_inst eq "" || ![string match BUF* [[$driver_inst getMaster] getName]]} {
+        $out_port disconnect
+        lappend ties $out_net
+        set out_net [odb::dbNet_create $block "scan_out_net$c"]
+        $out_port connect $out_net
+        set driver_inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer$c"]
+        $driver_inst setLocation {*}[[lindex $chain end] getLocation]
+        $driver_inst setPlacementStatus PLACED
         foreach iterm [$driver_inst getITerms] {
-            if {[$iterm isInputSignal]} {
-                set old [$iterm getNet]
+            if {[$iterm isOutputSignal]} { $iterm connect $out_net }
+        }
+    }
+    foreach iterm [$driver_inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            set old [$iterm getNet]
+            if {$old ne "NULL"} {
                 $iterm disconnect
-                $iterm connect $previous
                 lappend ties $old
             }
+            $iterm connect $previous
         }
-    } else {
-        $out_port disconnect
-        $out_port connect $previous
-        lappend ties $out_net
     }
     puts $report "$c [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]"
     puts "Scan chain $c: [llength $chain] flops"
@@ -156,7 +166,7 @@ for {set c 0} {$c < 16} {incr c} {
 close $report
 
 # Tie cells and nets that now drive nothing
-foreach net $ties {
+foreach net [lsort -unique $ties] {
     if {$net eq "NULL"} { continue }
     set loads 0
     foreach iterm [$net getITerms] {

@@ -31,20 +31,12 @@ set_timing_derate -late 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
-# Resets
-# rst_core_n and rst_ring_n are asynchronous and each enters a two-flop
-# synchroniser, so the path gets one clk_core period and no hold check.
-set reset_inputs [get_ports {rst_core_n rst_ring_n}]
-set synchronisers [get_pins -hier *sync_q1*/D]
-set_max_delay -ignore_clock_latency 1000 -from $reset_inputs -to $synchronisers
-set_false_path -hold -from $reset_inputs -to $synchronisers
-
 # Register bridge, clk_ring and clk_core
 # The request, acknowledge and ring reset levels cross into two-flop
 # synchronisers, and each crossing gets one clk_core period and no hold check.
 set bridge_synchronisers [get_pins -hier *u_bridge*sync_q1*/D]
-set_max_delay -ignore_clock_latency 1000 -to $bridge_synchronisers
-set_false_path -hold -to $bridge_synchronisers
+set_max_delay -ignore_clock_latency 1000 -from [all_registers] -to $bridge_synchronisers
+set_false_path -hold -from [all_registers] -to $bridge_synchronisers
 
 # The address and write data are held stable from before the request rises
 # until after the acknowledge has fallen, so the same bound applies.

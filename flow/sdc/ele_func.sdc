@@ -27,6 +27,15 @@ if {[info exists ::env(ELE_SCAN_FREE)]} {
 
 source flow/sdc/ele_common.sdc
 
+# Resets
+# rst_core_n and rst_ring_n are asynchronous and each enters a two-flop
+# synchroniser, so the path gets one clk_core period and no hold check. In
+# shift they reach the flops through test_mode as ordinary data instead.
+set reset_inputs [get_ports {rst_core_n rst_ring_n}]
+set synchronisers [get_pins -hier *sync_q1*/D]
+set_max_delay -ignore_clock_latency 1000 -from $reset_inputs -to $synchronisers
+set_false_path -hold -from $reset_inputs -to $synchronisers
+
 # Port budgets
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]

@@ -29,3 +29,45 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow stitches the sixteen scan chains by location after global placement; the RTL reads no scan_in and ties scan_out low"
+
+# score word
+[[allow]]
+what = "constant_output"
+names = ["score_data[30]", "score_data[31]"]
+reason = "the score word's bits 31:30 are always 0 (Wismar-ELE interface, Score stream)"
+
+# clock-domain crossings, all in the register bridge and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_bridge.request_q", "u_ring.u_bridge.acknowledge_q"]
+reason = "the bridge's four-phase request and acknowledge levels, each into a two-flop synchroniser in the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.u_sync.sync_q1"]
+modes = ["func"]
+reason = "asynchronous core reset into its two-flop synchroniser; test_mode bypasses it only in the test modes"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_ring_reset.u_sync.sync_q1"]
+modes = ["func"]
+reason = "asynchronous ring reset into its two-flop synchroniser; test_mode bypasses it only in the test modes"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_reset.u_sync.sync_q2"]
+modes = ["func"]
+reason = "the synchronised ring reset enters the core half of the bridge through a two-flop synchroniser of clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_bridge.held_write", "u_ring.u_bridge.held_address", "u_ring.u_bridge.held_write_data"]
+reason = "held stable in clk_ring from before the request rises until the acknowledge falls; clk_core uses them only after the request synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_bridge.held_read_data", "u_ring.u_bridge.held_status"]
+reason = "held stable in clk_core from before the acknowledge rises until the next request; clk_ring captures them only after the acknowledge synchroniser"

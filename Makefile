@@ -55,7 +55,7 @@ cases:
 	python3 model/ele_model.py cases
 
 test: model-check
-	signoff run signoff/ele.toml --only lock,design,bench,mutants --out build/signoff/test
+	signoff run signoff/ele.toml --only lock,design,bench,mutants,coverage --out build/signoff/test
 
 early:
 	signoff run signoff/ele.toml --early $(PLACED) --out build/signoff/early
@@ -66,3 +66,46 @@ picture:
 	klayout -zz -r scripts/layout_picture.py -rd def_file=build/place.def -rd png=runs/placement.png
 
 ci: test ci-place early
+
+# Sign-off: the command, then the project's own checks on the final layout
+RESULTS     = $(FLOW_BUILD)/results/asap7/ele/base
+FINAL_ODB   = $(RESULTS)/6_final.odb
+SYNTH_NET   = $(RESULTS)/1_2_yosys.v
+
+.PHONY: scan-shift reset-xsim figures own-checks signoff release-check
+
+scan-shift:
+	python3 scripts/scan_shift.py $(FINAL_ODB) --work build/scan_shift/final
+
+reset-xsim:
+	python3 scripts/reset_xsim.py rtl
+	python3 scripts/reset_xsim.py $(SYNTH_NET)
+	python3 scripts/reset_xsim.py $(RESULTS)/6_final.v
+
+# Flat timing with the sign-off run's extracted parasitics
+SIGNOFF_OUT = build/signoff/ele
+
+figures:
+	python3 scripts/figures.py --db $(FINAL_ODB) \
+	    --spef-slow $(SIGNOFF_OUT)/parasitics/SS.spef --spef-fast $(SIGNOFF_OUT)/parasitics/FF.spef
+
+own-checks: scan-shift reset-xsim figures
+
+# Every check runs even after a failure; the target fails if any did.
+signoff: finish
+	status=0; \
+	signoff run signoff/ele.toml || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+# The same from a clean clone of this commit, beside this checkout, with its
+# build folder under /var/cache
+RELEASE_DIR   ?= $(abspath ..)/ele-release
+RELEASE_BUILD ?= /var/cache/ele-release-build
+
+release-check:
+	rm -rf $(RELEASE_DIR) $(RELEASE_BUILD)
+	git clone -q $(abspath .) $(RELEASE_DIR)
+	mkdir -p $(RELEASE_BUILD)
+	ln -s $(RELEASE_BUILD) $(RELEASE_DIR)/build
+	$(MAKE) -C $(RELEASE_DIR) signoff NUM_CORES=$(NUM_CORES)

@@ -66,12 +66,25 @@ Power
 -----
 
 VDD and VSS enter on the block's M9 straps: a VDD and a VSS strap, each
-1.6 um wide and 2 um apart, every 21.6 um. The SoC must land its supply on these straps with pads of about
-16 um, and the block's static drop (limit 3% on each rail) is judged from
-those landing points, not from the whole length of every strap. The
-landing pattern that sign-off uses will be stated here with the first
-routed run. The estimated workload power is 40 to 70 mW, with the six SRAM
-macros counted at 3 mW each.
+1.6 um wide and 2 um apart, every 21.6 um. The SoC must land its supply on
+these straps with pads of about 16 um, and the block's static drop (limit 3%
+on each rail) is judged from those landing points, not from the whole length
+of every strap. Sign-off assumes this landing pattern, with the die's lower
+left corner at the origin:
+
+====== ======================================================= ==============
+Rail   Straps (centre x, um)                                   Pad centres y
+====== ======================================================= ==============
+VDD    11.16, 54.36, 97.56, 140.76, 183.96, 227.16             20, 60, 100, 140
+VSS    29.16, 72.36, 115.56, 158.76, 201.96                    20, 60, 100, 140
+====== ======================================================= ==============
+
+That is a pad on every second strap of each rail, 43.2 um apart across the
+straps and 40 um along them, each touching 16 um of its strap (sign-off feeds
+the strap at the pad's centre and 7 um either side). M9 is thin, so the
+pitch along the straps matters: pads 80 um apart, fed at one point each, gave
+4.4% on VDD and 6.9% on VSS, against 1.6% and 1.9% with this pattern
+(workload power 66.8 mW, the six SRAM macros counted at 3 mW each).
 
 Deliverables
 ------------

@@ -71,3 +71,10 @@ reason = "held stable in clk_ring from before the request rises until the acknow
 scheme = "qualified"
 from = ["u_ring.u_bridge.held_read_data", "u_ring.u_bridge.held_status"]
 reason = "held stable in clk_core from before the acknowledge rises until the next request; clk_ring captures them only after the acknowledge synchroniser"
+
+# supply landing points: the SoC's pads land on every second M9 strap of each
+# rail, 40 um apart along it; each 16 um pad feeds the strap at its middle and
+# 7 um either side (Wismar-ELE integration notes, Power)
+[power]
+sources.VDD = [["M9", 11.16, 13.0], ["M9", 11.16, 20.0], ["M9", 11.16, 27.0], ["M9", 11.16, 53.0], ["M9", 11.16, 60.0], ["M9", 11.16, 67.0], ["M9", 11.16, 93.0], ["M9", 11.16, 100.0], ["M9", 11.16, 107.0], ["M9", 11.16, 133.0], ["M9", 11.16, 140.0], ["M9", 11.16, 147.0], ["M9", 54.36, 13.0], ["M9", 54.36, 20.0], ["M9", 54.36, 27.0], ["M9", 54.36, 53.0], ["M9", 54.36, 60.0], ["M9", 54.36, 67.0], ["M9", 54.36, 93.0], ["M9", 54.36, 100.0], ["M9", 54.36, 107.0], ["M9", 54.36, 133.0], ["M9", 54.36, 140.0], ["M9", 54.36, 147.0], ["M9", 97.56, 13.0], ["M9", 97.56, 20.0], ["M9", 97.56, 27.0], ["M9", 97.56, 53.0], ["M9", 97.56, 60.0], ["M9", 97.56, 67.0], ["M9", 97.56, 93.0], ["M9", 97.56, 100.0], ["M9", 97.56, 107.0], ["M9", 97.56, 133.0], ["M9", 97.56, 140.0], ["M9", 97.56, 147.0], ["M9", 140.76, 13.0], ["M9", 140.76, 20.0], ["M9", 140.76, 27.0], ["M9", 140.76, 53.0], ["M9", 140.76, 60.0], ["M9", 140.76, 67.0], ["M9", 140.76, 93.0], ["M9", 140.76, 100.0], ["M9", 140.76, 107.0], ["M9", 140.76, 133.0], ["M9", 140.76, 140.0], ["M9", 140.76, 147.0], ["M9", 183.96, 13.0], ["M9", 183.96, 20.0], ["M9", 183.96, 27.0], ["M9", 183.96, 53.0], ["M9", 183.96, 60.0], ["M9", 183.96, 67.0], ["M9", 183.96, 93.0], ["M9", 183.96, 100.0], ["M9", 183.96, 107.0], ["M9", 183.96, 133.0], ["M9", 183.96, 140.0], ["M9", 183.96, 147.0], ["M9", 227.16, 13.0], ["M9", 227.16, 20.0], ["M9", 227.16, 27.0], ["M9", 227.16, 53.0], ["M9", 227.16, 60.0], ["M9", 227.16, 67.0], ["M9", 227.16, 93.0], ["M9", 227.16, 100.0], ["M9", 227.16, 107.0], ["M9", 227.16, 133.0], ["M9", 227.16, 140.0], ["M9", 227.16, 147.0]]
+sources.VSS = [["M9", 29.16, 13.0], ["M9", 29.16, 20.0], ["M9", 29.16, 27.0], ["M9", 29.16, 53.0], ["M9", 29.16, 60.0], ["M9", 29.16, 67.0], ["M9", 29.16, 93.0], ["M9", 29.16, 100.0], ["M9", 29.16, 107.0], ["M9", 29.16, 133.0], ["M9", 29.16, 140.0], ["M9", 29.16, 147.0], ["M9", 72.36, 13.0], ["M9", 72.36, 20.0], ["M9", 72.36, 27.0], ["M9", 72.36, 53.0], ["M9", 72.36, 60.0], ["M9", 72.36, 67.0], ["M9", 72.36, 93.0], ["M9", 72.36, 100.0], ["M9", 72.36, 107.0], ["M9", 72.36, 133.0], ["M9", 72.36, 140.0], ["M9", 72.36, 147.0], ["M9", 115.56, 13.0], ["M9", 115.56, 20.0], ["M9", 115.56, 27.0], ["M9", 115.56, 53.0], ["M9", 115.56, 60.0], ["M9", 115.56, 67.0], ["M9", 115.56, 93.0], ["M9", 115.56, 100.0], ["M9", 115.56, 107.0], ["M9", 115.56, 133.0], ["M9", 115.56, 140.0], ["M9", 115.56, 147.0], ["M9", 158.76, 13.0], ["M9", 158.76, 20.0], ["M9", 158.76, 27.0], ["M9", 158.76, 53.0], ["M9", 158.76, 60.0], ["M9", 158.76, 67.0], ["M9", 158.76, 93.0], ["M9", 158.76, 100.0], ["M9", 158.76, 107.0], ["M9", 158.76, 133.0], ["M9", 158.76, 140.0], ["M9", 158.76, 147.0], ["M9", 201.96, 13.0], ["M9", 201.96, 20.0], ["M9", 201.96, 27.0], ["M9", 201.96, 53.0], ["M9", 201.96, 60.0], ["M9", 201.96, 67.0], ["M9", 201.96, 93.0], ["M9", 201.96, 100.0], ["M9", 201.96, 107.0], ["M9", 201.96, 133.0], ["M9", 201.96, 140.0], ["M9", 201.96, 147.0]]

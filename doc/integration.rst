@@ -72,12 +72,12 @@ on each rail) is judged from those landing points, not from the whole length
 of every strap. Sign-off assumes this landing pattern, with the die's lower
 left corner at the origin:
 
-====== ======================================================= ==============
+====== ======================================================= ================
 Rail   Straps (centre x, um)                                   Pad centres y
-====== ======================================================= ==============
+====== ======================================================= ================
 VDD    11.16, 54.36, 97.56, 140.76, 183.96, 227.16             20, 60, 100, 140
 VSS    29.16, 72.36, 115.56, 158.76, 201.96                    20, 60, 100, 140
-====== ======================================================= ==============
+====== ======================================================= ================
 
 That is a pad on every second strap of each rail, 43.2 um apart across the
 straps and 40 um along them, each touching 16 um of its strap (sign-off feeds

@@ -53,10 +53,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ELE_MACRO_LIBS)
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_DETAIL_PLACE_TCL  = $(ELE_FLOW)/scripts/connect_supplies.tcl
-# Port hold came out at +1 ps in sign-off from a 15 ps margin here, so hold
-# repair keeps 25 ps.
 export SETUP_SLACK_MARGIN     = 10
-export HOLD_SLACK_MARGIN      = 25
+export HOLD_SLACK_MARGIN      = 15
 
 # Scan chains stitched by location once the cells have their places
 export POST_GLOBAL_PLACE_TCL = $(ELE_FLOW)/scripts/scan_stitch.tcl

@@ -119,7 +119,7 @@ covered yet.
      - minor
      - Explicit gates through ``ele_clock_gate`` with the test enable on a
        port.
-     - scan shift simulation (open)
+     - scan shift simulation through all sixteen chains (``runs/first_pass.rst``)
    * - B1
      - A whole 16x16 multiply, or a three-product sum in one stage, misses the
        period after placement.
@@ -139,13 +139,14 @@ covered yet.
      - serious
      - ``score_ready`` drives the output register's gate enable and the FIFO
        read pointer in the same cycle.
-     - ``+test=backpressure``, port timing at SS (open)
+     - ``+test=backpressure``, port timing at SS and FF in sign-off (``runs/first_pass.rst``)
    * - B4
      - Feeding every M9 strap hides the SoC's share of the IR drop.
      - serious
      - Sign-off is fed at the landing points promised in the integration
        notes.
-     - sign-off ``ir`` check (open)
+     - sign-off ``ir`` check fed at the landing points of the integration notes
+       (``runs/first_pass.rst``)
    * - B5
      - The core was sized before the scan flop swap and taps, giving 56.5%
        instead of 54%.

@@ -269,10 +269,13 @@ Clock trees
 Each clock gets one tree from its pin, built after placement with the wire
 estimate of M5. The clock gates are sinks of the upper tree and drive trees
 of their own. The six SRAM clock pins leave the clock net while the tree is
-built and then join the ungated leaf net whose driver is nearest, so that
-they are clocked with the registers around them rather than on a macro tree
-of their own. Port budgets are read again against the built tree before
-timing repair. The budget below allows 25 ps of skew between a launching and
+built. Each then gets a buffer of its own just outside its pin edge, fed from
+the ungated leaf net whose driver is nearest, so that the SRAMs are clocked
+with the registers around them rather than on a macro tree of their own.
+Leaf buffers that the builder left far from their registers are moved to the
+middle of them, which keeps the clock edge at every register within the
+sign-off slew limit. Port budgets are read again against the built tree
+before timing repair. The budget below allows 25 ps of skew between a launching and
 a capturing register, and the insertion delay of ``clk_core`` is held to
 350 ps at SS, which the SoC's tree must match.
 

@@ -64,6 +64,28 @@ clock tree. Overflow, DRC and routed figures follow from global routing on.
      - 81,441 *
      - not recorded
      - ``cts_grt_trial.rst``
+   * - 5
+     - c913dd0
+     - clock tree (stopped in global routing)
+     - -264.4 (false paths from test controls), -21.7 after the constraint fix
+     - -122,193
+     - -14.6
+     - n/a
+     - n/a
+     - not recorded
+     - not recorded
+     - ``first_pass.rst``
+   * - 6
+     - 27d979f
+     - GDS and a whole sign-off run
+     - +28.6 (func, sign-off), -2424 (shift, reset ports)
+     - 0 (func)
+     - +1.0
+     - 0
+     - 0
+     - 88,757 *
+     - 11,986
+     - ``first_pass.rst``
 
 Figures marked * count every cell on a row, taps included, as the early
 sign-off run or the detailed placer reported them.
@@ -71,4 +93,8 @@ sign-off run or the detailed placer reported them.
 Run 1 synthesised two and three lanes to choose the lane count. Runs 2 and 3
 are the trial netlist through detailed placement on the designed floorplan.
 Run 4 is a probe of the stock clock tree and global routing on run 3's
-placement, ahead of the next stage.
+placement, ahead of the next stage. Run 5 was stopped after the clock tree
+because the constraints let the test controls time as functional paths. Run
+6 is the first pass through every stage to GDS, with its sign-off run; from
+run 6 on, timing and hold are sign-off's, from the extracted layout, at SS
+for setup and at the worst corner for hold.

@@ -75,10 +75,26 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It checks the generated cases against the model, runs `signoff run
-signoff/ele.toml --only lock,design,bench,mutants`, takes the design through
-detailed placement with the placement gate and the floorplan check
-(`make ci-place`), and runs `signoff run --early` on the placed database.
-Other targets: `make synth`, `floorplan`, `place`, `cases` (regenerates
-`tests/cases/`), `picture`. The build folder is `build/`. A CI run from a
-clean clone took 31 minutes on four threads at commit 5586eb0, over the 20
-minutes we aim for, most of it in synthesis and placement.
+signoff/ele.toml --only lock,design,bench,mutants,coverage`, takes the design
+through detailed placement with the placement gate and the floorplan and scan
+check (`make ci-place`), and runs `signoff run --early` on the placed
+database. A CI run from a clean clone took 17 minutes on four threads at
+commit beec710.
+
+The whole build is
+
+    make signoff
+
+which runs the flow to GDS (`make finish`), then `signoff run
+signoff/ele.toml`, then our own checks (`make own-checks`): the scan shift
+simulation through all sixteen chains (`scripts/scan_shift.py`), the
+four-state reset simulation in Icarus on the RTL and on the synthesised and
+final netlists (`scripts/reset_xsim.py`), and the block figures
+(`scripts/figures.py`: SLVT share, utilisation, clock insertion delay and
+skew, and the stall and broadcast nets' slack from flat timing, written to
+`runs/block_figures.txt` and `runs/stall_broadcast.txt`). `make
+release-check` does the same in a clean clone beside this checkout, with its
+build folder under `/var/cache`; it takes about two and a half hours on eight
+threads. Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`,
+`route`, `cases` (regenerates `tests/cases/`), `picture`. The build folder is
+`build/`.

@@ -86,6 +86,17 @@ clock tree. Overflow, DRC and routed figures follow from global routing on.
      - 88,757 *
      - 11,986
      - ``first_pass.rst``
+   * - 7
+     - f99ea21
+     - clean checkout to GDS and sign-off (``make release-check``)
+     - +28.5 (func), +285 (shift)
+     - 0
+     - -11.8 (shift, FF)
+     - 0
+     - 0
+     - 95,523 *
+     - 12,480
+     - ``release_run.rst``
 
 Figures marked * count every cell on a row, taps included, as the early
 sign-off run or the detailed placer reported them.
@@ -98,3 +109,24 @@ because the constraints let the test controls time as functional paths. Run
 6 is the first pass through every stage to GDS, with its sign-off run; from
 run 6 on, timing and hold are sign-off's, from the extracted layout, at SS
 for setup and at the worst corner for hold.
+
+Run 7 is the first build of the whole level from a clean checkout.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 37b28bf, the last change under ``rtl/``. Runs 6
+and 7 were built from it, and the bench, coverage, mutants, gate-level
+simulation of the synthesised and final netlists, equivalence and the ``rtl``
+check all passed on run 7. From here an RTL change needs a reason from a
+report, a review finding or a failing test, named in its commit. The outline
+that 54% starting utilisation gives for the frozen netlist (3:2, scan flops
+and taps counted) is a core of 233.334 x 155.520 um in a die of
+237.654 x 159.840 um, 37,987 um2.
+
+``signoff.csv`` holds the main figures of run 7's second sign-off run, as
+``signoff run signoff/ele.toml --record`` wrote them; the ``record`` check
+compares later runs with it. ``block_figures.txt`` and
+``stall_broadcast.txt`` are written by ``scripts/figures.py`` from the same
+layout and that run's parasitics. ``layout.png`` is the flow's final layout
+image of run 7, scaled down.

@@ -93,8 +93,8 @@ It checks the generated cases against the model, runs `signoff run
 signoff/ele.toml --only lock,design,bench,mutants,coverage`, takes the design
 through detailed placement with the placement gate and the floorplan and scan
 check (`make ci-place`), and runs `signoff run --early` on the placed
-database. A CI run from a clean clone took 17 minutes on four threads at
-commit beec710.
+database. A CI run from a clean clone took 16 minutes on four threads at
+commit 8d22841.
 
 The whole build is
 

@@ -96,3 +96,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 1.6
+
+# outline frozen with the RTL: 3:2 at 54% starting utilization, scan flops
+# and tap cells counted (die 237.654 x 159.840 um)
+[[goal]]
+figure = "die_area_um2"
+max = 37987

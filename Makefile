@@ -24,17 +24,28 @@ floorplan:
 place:
 	$(ORFS) place
 
+# The clock tree stage, then hold in shift mode in a session of its own and
+# the functional slack read again after it
+RESULTS    = $(FLOW_BUILD)/results/asap7/ele/base
+SHIFT_HOLD = $(RESULTS)/4_2_shift_hold.done
+
 cts:
 	$(ORFS) cts
+	@if [ ! -f $(SHIFT_HOLD) ] || [ $(RESULTS)/4_1_cts.odb -nt $(SHIFT_HOLD) ]; then \
+	    $(ORFS) run RUN_SCRIPT=flow/scripts/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold && \
+	    $(ORFS) run RUN_SCRIPT=flow/scripts/report_mode.tcl RUN_LOG_NAME_STEM=4_3_func_slack \
+	        ELE_REPORT_DB=4_cts.odb ELE_REPORT_MODE=func && \
+	    touch $(SHIFT_HOLD); \
+	fi
 
-grt:
+grt: cts
 	$(ORFS) grt
 
-route:
+route: cts
 	$(ORFS) route
 
 # Through detailed routing, fill, the final report and the GDS
-finish:
+finish: cts
 	$(ORFS) finish
 
 # Placement gate for CI: the flow through placement, then the checks on the
@@ -68,7 +79,6 @@ picture:
 ci: test ci-place early
 
 # Sign-off: the command, then the project's own checks on the final layout
-RESULTS     = $(FLOW_BUILD)/results/asap7/ele/base
 FINAL_ODB   = $(RESULTS)/6_final.odb
 SYNTH_NET   = $(RESULTS)/1_2_yosys.v
 

@@ -134,6 +134,14 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 read_sdc flow/sdc/ele_func.sdc
 set_propagated_clock [all_clocks]
 
+# The nominal session reads the same constraints without the derates, so that
+# skew and the variation on top of it can be told apart.
+set nominal [expr {[info exists ::env(FIGURES_NOMINAL)] && $::env(FIGURES_NOMINAL) eq "1"}]
+if {$nominal} {
+    unset_timing_derate
+}
+puts "text derates [expr {$nominal ? "none" : "as constrained"}]"
+
 # Parasitics
 if {$spef ne ""} {
     if {![file readable $spef]} {

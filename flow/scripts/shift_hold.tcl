@@ -1,0 +1,39 @@
+# Hold repair in shift mode, after the clock tree stage
+#
+# The functional constraints block the paths that only the test modes use,
+# such as a reset port that reaches its synchroniser as data under test_mode.
+# Hold does not depend on the period, so these paths get a hold-only repair
+# against the shift constraints. It runs in a session of its own, because a
+# port delay with a reference pin can't be replaced once read.
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/4_cts.odb
+
+set ::clock_tree_built 1
+read_sdc $::env(ELE_FLOW)/sdc/ele_shift.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+
+puts "Shift mode before the hold repair"
+report_worst_slack -min -digits 1
+report_checks -path_delay min -group_path_count 3 -format end
+
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+
+puts "Shift mode after the hold repair"
+report_worst_slack -min -digits 1
+report_checks -path_delay min -group_path_count 3 -format end
+
+write_db $::env(RESULTS_DIR)/4_cts.odb

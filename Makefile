@@ -82,10 +82,13 @@ ci: test ci-place early
 FINAL_ODB   = $(RESULTS)/6_final.odb
 SYNTH_NET   = $(RESULTS)/1_2_yosys.v
 
-.PHONY: scan-shift reset-xsim figures own-checks signoff release-check
+.PHONY: scan-shift scan-capture reset-xsim figures own-checks signoff release-check
 
 scan-shift:
 	python3 scripts/scan_shift.py $(FINAL_ODB) --work build/scan_shift/final
+
+scan-capture:
+	python3 scripts/scan_capture.py $(FINAL_ODB) --work build/scan_capture/final
 
 reset-xsim:
 	python3 scripts/reset_xsim.py rtl
@@ -99,7 +102,7 @@ figures:
 	python3 scripts/figures.py --db $(FINAL_ODB) \
 	    --spef-slow $(SIGNOFF_OUT)/parasitics/SS.spef --spef-fast $(SIGNOFF_OUT)/parasitics/FF.spef
 
-own-checks: scan-shift reset-xsim figures
+own-checks: scan-shift scan-capture reset-xsim figures
 
 # Every check runs even after a failure; the target fails if any did.
 signoff: finish

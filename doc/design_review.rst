@@ -176,4 +176,11 @@ covered yet.
      - The clock gates' test enable is ``scan_en``, so gates follow their
        functional enable in capture.
      - floorplan check in CI (every gate's test enable traced to
-       ``scan_en``); capture through the enables in a scan simulation (open)
+       ``scan_en``); the scan capture simulation
+       (``scripts/scan_capture.py``, ``make scan-capture``) on the final
+       netlist loads 32 random patterns, captures each with one ``clk_core``
+       pulse at ``scan_en`` low, and detects a branch of lane 0's stall copy
+       stuck at run, the tile port beat gate's enable stuck at 0 and the K1
+       configuration gate's enable stuck at 1. With every gate's test enable
+       moved to ``test_mode`` in a copy of the netlist, all three faults are
+       missed and the check fails.

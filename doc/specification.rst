@@ -250,8 +250,11 @@ Scan and clock gating
 ---------------------
 
 Every register group with an enable is clocked through an ``ele_clock_gate``
-instance, which wraps the kit's integrated clock gate. Each enable includes
-its domain's reset (enable = load or reset), so a stalled stage still resets.
+instance, which wraps the kit's integrated clock gate. The enable of every
+group that resets includes its reset (enable = load or reset), so a stalled
+stage still resets. Two groups are the exceptions: the bridge's held access
+registers have no reset, and the core half of the bridge resets only while
+both domains are in reset.
 We do not use synthesis's clock gating, because it drops a synchronous reset
 that outranks the enable. The gate's test enable is ``scan_en``: gates open
 for shift and follow their functional enable in capture, so a fault on an
@@ -268,16 +271,31 @@ Clock trees
 
 Each clock gets one tree from its pin, built after placement with the wire
 estimate of M5. The clock gates are sinks of the upper tree and drive trees
-of their own. The six SRAM clock pins leave the clock net while the tree is
-built. Each then gets a buffer of its own just outside its pin edge, fed from
-the ungated leaf net whose driver is nearest, so that the SRAMs are clocked
-with the registers around them rather than on a macro tree of their own.
-Leaf buffers that the builder left far from their registers are moved to the
-middle of them, which keeps the clock edge at every register within the
-sign-off slew limit. Port budgets are read again against the built tree
-before timing repair. The budget below allows 25 ps of skew between a launching and
-a capturing register, and the insertion delay of ``clk_core`` is held to
-350 ps at SS, which the SoC's tree must match.
+of their own. The tree builder balances those gated trees against the
+ungated registers only coarsely, so the registers of one clock came out up to
+75 ps apart, and it would put the six SRAMs on a macro tree of their own. The
+SRAM clock pins therefore leave the clock net while the tree is built, and
+the tree is finished by our own script in three steps:
+
+#. Leaves whose registers spread over more than 30 um along either axis are
+   halved until every group fits, each group with a copy of the leaf buffer
+   at its middle. Every leaf buffer then sits at the middle of its registers,
+   which keeps the clock edge at every register within the sign-off slew
+   limit.
+#. Each SRAM clock pin gets a buffer of its own just outside its pin edge,
+   fed by a tap buffer on the nearest ungated tree net that arrives at least
+   40 ps ahead of the registers.
+#. Every branch is delayed up to a common target, the arrival that all but
+   1% of the registers meet after the build. Delay cells go in front of the
+   highest tree cell whose whole branch is early, and what is left below the
+   smallest delay cell is trimmed by stepping a leaf buffer's threshold
+   voltage. A leaf that is later than the target steps to SLVT.
+
+Port budgets are read again against the finished tree before timing repair.
+The budget below allows 25 ps of skew between a launching and a capturing
+register, and on top of it 15 ps of clock variation that the tree does not
+share. The insertion delay of ``clk_core`` is held to 350 ps at SS, which the
+SoC's tree must match.
 
 Stage budget
 ------------

@@ -429,3 +429,121 @@ proc ele_report_spread {clock label} {
         [lindex $values 0] [lindex $values end] [lindex $values [expr {$n / 100}]] \
         [lindex $values [expr {$n * 99 / 100}]]]
 }
+
+# SRAM branches later than the target
+# An SRAM's delay cells sit on a chain of its own in front of its tap, where
+# the long wire to the SRAM makes their delay hard to foresee. Cells of that
+# chain are taken out again, one a round, while the SRAM is later than the
+# target by more than half of the cell.
+proc ele_trim_srams {clock target} {
+    set block [ord::get_db_block]
+    set removed 0
+    foreach round {1 2 3} {
+        set changed 0
+        dict for {iterm flag} [ele_sinks $clock] {
+            if {![[[$iterm getInst] getMaster] isBlock]} { continue }
+            set late [expr {[ele_arrival $iterm] - $target}]
+            # up the chain to the tap, then to the first delay cell above it
+            set buffer [[ele_driver [$iterm getNet]] getInst]
+            set cell [[ele_driver [[ele_clock_input $buffer] getNet]] getInst]
+            set chain {}
+            while {1} {
+                set net [[ele_clock_input $cell] getNet]
+                set driver [ele_driver $net]
+                if {$driver eq ""} { break }
+                set above [$driver getInst]
+                if {![string match clock_delay_* [$above getName]] || [llength [$net getITerms]] != 2} { break }
+                lappend chain $above
+                set cell $above
+            }
+            foreach delay_cell $chain {
+                set delay [ele_cell_delay $delay_cell]
+                if {$delay eq "" || $late < $delay / 2} { continue }
+                set input_net [[ele_clock_input $delay_cell] getNet]
+                set output_net [[ele_output $delay_cell] getNet]
+                foreach load [$output_net getITerms] {
+                    if {$load ne [ele_output $delay_cell]} {
+                        $load disconnect
+                        $load connect $input_net
+                    }
+                }
+                odb::dbInst_destroy $delay_cell
+                odb::dbNet_destroy $output_net
+                incr removed
+                set changed 1
+                break
+            }
+        }
+        if {!$changed} { break }
+        estimate_parasitics -placement
+    }
+    puts "SRAM branches: $removed delay cells taken out"
+}
+
+# SRAM taps that came out late
+# The estimate above can miss by tens of picoseconds over a long wire. A tap
+# whose SRAM arrives less than 15 ps ahead of the target moves to a tree net
+# that arrives earlier by the difference, at most 80 um further from the SRAM.
+proc ele_rehang_srams {clock target} {
+    set block [ord::get_db_block]
+    set candidates [ele_ungated_nets clk_core]
+    set moved 0
+    dict for {iterm flag} [ele_sinks $clock] {
+        set sram [$iterm getInst]
+        if {![[$sram getMaster] isBlock]} { continue }
+        set short [expr {[ele_arrival $iterm] - ($target - 15)}]
+        if {$short <= 0} { continue }
+        set buffer [[ele_driver [$iterm getNet]] getInst]
+        set tap [[ele_driver [[ele_clock_input $buffer] getNet]] getInst]
+        set input [ele_clock_input $tap]
+        set old_driver [ele_driver [$input getNet]]
+        set limit [expr {[ele_arrival $old_driver] - $short}]
+        lassign [$sram getLocation] px py
+        lassign [[$old_driver getInst] getLocation] ox oy
+        set reach [expr {abs($ox - $px) + abs($oy - $py) + [ord::microns_to_dbu 80]}]
+        set best ""
+        set best_distance 0
+        foreach net $candidates {
+            set driver [ele_driver $net]
+            if {$driver eq "" || [$driver getInst] eq $tap} { continue }
+            set arrival [ele_arrival $driver]
+            if {$arrival eq "" || $arrival > $limit} { continue }
+            lassign [[$driver getInst] getLocation] dx dy
+            set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+            if {$distance > $reach} { continue }
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            puts "SRAM [$sram getName]: no earlier tree net within reach"
+            continue
+        }
+        $input disconnect
+        $input connect $best
+        $tap setLocation {*}[[[ele_driver $best] getInst] getLocation]
+        puts [format "SRAM %s: tap moved to %s, %.1f ps earlier wanted" [$sram getName] [$best getName] $short]
+        incr moved
+    }
+    return $moved
+}
+
+# Dummy loads beside their drivers
+# The tree builder hangs dummy loads on some leaves to even out their load,
+# and places them where its model put the leaf, up to 60 um from the leaf's
+# registers, where their wire slows the whole leaf.
+proc ele_gather_dummy_loads {block} {
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match clkload* [$inst getName]]} { continue }
+        set input [ele_clock_input $inst]
+        if {$input eq "" || [$input getNet] eq "NULL"} { continue }
+        set driver [ele_driver [$input getNet]]
+        if {$driver eq ""} { continue }
+        $inst setLocation {*}[[$driver getInst] getLocation]
+        $inst setPlacementStatus PLACED
+        incr moved
+    }
+    puts "Dummy loads moved beside their drivers: $moved"
+}

@@ -1,18 +1,20 @@
-# After the clock trees: SRAM clock pins onto the register tree, port budgets
-# read again against the built tree, then timing repair and legalisation
+# After the clock trees: leaves, SRAM clock pins and balancing, scan chains by
+# clock leaf, port budgets read again against the finished tree, then timing
+# repair and legalisation
 
 set block [ord::get_db_block]
 
 source $::env(ELE_FLOW)/scripts/clock_balance.tcl
 set ::ele_clock_cells 0
 
-# Long leaves split, then every leaf buffer to the middle of its registers
+# Long leaves split, every leaf buffer to the middle of its registers
 # The tree builder clusters the ungated registers, which lie all over the
 # core, into leaves up to 140 um long; their clock slew reached 106 ps with
 # the placement estimate. A leaf now spans at most 30 um along either axis.
 set core_sinks [ele_sinks clk_core]
 ele_split_leaves $block $core_sinks 30
 ele_centre_leaves $block $core_sinks 15
+ele_gather_dummy_loads $block
 detailed_placement
 
 # Arrivals against the built tree, with the constraints of placement, since
@@ -30,13 +32,24 @@ set ring_arrivals [ele_arrivals clk_ring]
 set ring_target [lindex $ring_arrivals [expr {[llength $ring_arrivals] * 99 / 100}]]
 ele_hang_srams $block $::ele_sram_clocks $core_target
 estimate_parasitics -placement
+foreach round {1 2 3} {
+    if {![ele_rehang_srams clk_core $core_target]} { break }
+    estimate_parasitics -placement
+}
 
 ele_balance clk_core clk_core $core_target 4
 ele_balance clk_ring clk_ring $ring_target 4
+ele_trim_srams clk_core $core_target
 detailed_placement
 estimate_parasitics -placement
 ele_report_spread clk_core balanced
 ele_report_spread clk_ring balanced
+
+# Scan chains by clock leaf, clk_core chains only
+source $::env(ELE_FLOW)/scripts/scan_reorder.tcl
+for {set chain 0} {$chain < 15} {incr chain} {
+    ele_reorder_chain $block $chain
+}
 
 # Port budgets follow the built tree: the SDC reads the registers' mean
 # arrival once clock_tree_built is set.

@@ -1,0 +1,113 @@
+# Scan chains reordered by clock leaf, once the clock tree is built
+#
+# Neighbours by location often hang on different clock gates, so a scan link
+# between them shares little of its clock path, and the skew and the derates
+# of the rest fall on a link with one cell of data delay. Each chain keeps
+# its flops, its ports and its loop through the band; inside it, the flops of
+# one leaf net follow each other, the leaves in the order in which the loop
+# first meets them. A synchroniser's first stage is still followed by its own
+# second stage, and no chain ends on a first stage.
+
+proc ele_scan_load {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc ele_chain_flops {block chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set first [ele_scan_load $net]
+    # the port buffer, where the flow put one
+    if {$first eq ""} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [[ele_output [$iterm getInst]] getNet]
+                set first [ele_scan_load $net]
+            }
+        }
+    }
+    if {$first eq ""} { error "scan_in\[$chain\] reaches no scan input" }
+    set flops {}
+    set load $first
+    while {$load ne ""} {
+        set inst [$load getInst]
+        if {[llength $flops] > 20000} { error "scan chain $chain does not end" }
+        lappend flops $inst
+        set load [ele_scan_load [[$inst findITerm QN] getNet]]
+    }
+    return [list $net $flops]
+}
+
+proc ele_reorder_chain {block chain} {
+    lassign [ele_chain_flops $block $chain] in_net flops
+    set last_net [[[lindex $flops end] findITerm QN] getNet]
+    set out_buffer ""
+    foreach iterm [$last_net getITerms] {
+        if {[$iterm isInputSignal] && [string match scan_out* [[[ele_output [$iterm getInst]] getNet] getName]]} {
+            set out_buffer $iterm
+        }
+    }
+    foreach iterm [$last_net getITerms] {
+        if {$out_buffer eq "" && [$iterm isInputSignal]} {
+            set output [ele_output [$iterm getInst]]
+            if {$output ne "" && [llength [[$output getNet] getBTerms]]} { set out_buffer $iterm }
+        }
+    }
+    if {$out_buffer eq ""} { error "scan chain $chain: no scan_out driver on its last flop" }
+
+    # leaves in the order of the loop, flops of a leaf together
+    set leaves {}
+    foreach inst $flops {
+        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set order {}
+    dict for {leaf members} $leaves { lappend order {*}$members }
+
+    # synchronisers
+    set names [lmap inst $order {$inst getName}]
+    foreach inst $order {
+        set name [$inst getName]
+        if {![string match *sync_q1* $name]} { continue }
+        set at [lsearch -exact $names [string map {sync_q1 sync_q2} $name]]
+        if {$at < 0} { continue }
+        set partner [lindex $order $at]
+        set order [lreplace $order $at $at]
+        set names [lreplace $names $at $at]
+        set here [lsearch -exact $names $name]
+        set order [linsert $order [expr {$here + 1}] $partner]
+        set names [linsert $names [expr {$here + 1}] [$partner getName]]
+    }
+    while {[string match *sync_q1* [[lindex $order end] getName]]} {
+        set at [lsearch -not -glob $names *sync_q1*]
+        if {$at < 0} { error "scan chain $chain holds first stages only" }
+        set moved [lindex $order $at]
+        set order [concat [lreplace $order $at $at] [list $moved]]
+        set names [lmap inst $order {$inst getName}]
+    }
+
+    # links counted before and after: a link joins two flops on different leaves
+    set before 0
+    set after 0
+    foreach list [list $flops $order] kind {before after} {
+        for {set i 1} {$i < [llength $list]} {incr i} {
+            if {[[[lindex $list $i] findITerm CLK] getNet] ne [[[lindex $list [expr {$i - 1}]] findITerm CLK] getNet]} {
+                incr $kind
+            }
+        }
+    }
+
+    # stitching
+    set previous $in_net
+    foreach inst $order {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
+    $out_buffer disconnect
+    $out_buffer connect $previous
+    puts "Scan chain $chain: [llength $order] flops, links across clock leaves $before before, $after after"
+}

@@ -109,7 +109,12 @@ signoff: finish
 	status=0; \
 	signoff run signoff/ele.toml || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	exit $$status
+
+# Hand-off views: make views, make check-views
+include views.mk
 
 # The same from a clean clone of this commit, beside this checkout, with its
 # build folder under /var/cache

@@ -89,7 +89,205 @@ pitch along the straps matters: pads 80 um apart, fed at one point each, gave
 Deliverables
 ------------
 
-The block hands over its GDS, LEF abstract, gate-level netlist, SDC for the
-``func`` and ``shift`` modes, and Liberty timing views at SS and FF, each
-view written in a session with only its own corner loaded. None of these is
-built yet; the flow ends at detailed placement.
+The block is handed over as the views below. ``make views`` writes each of
+them from the final database of the routed block into ``build/views``, in
+about two minutes on four threads, and ``make check-views`` holds them
+against the database, the flow's constraints and flat timing in about three
+more. Nothing under ``build/views`` is committed.
+
+===================== ================================== ===============================================
+View                  Files                              Written by
+===================== ================================== ===============================================
+Layout                ``ele.gds``                        the flow's final GDS, copied unchanged
+Abstract              ``ele.lef``                        OpenROAD ``write_abstract_lef``, completed in Python
+Gate-level netlist    ``ele.v``                          ``write_verilog``, taps, fill and decaps left out
+LVS netlist           ``ele_lvs.v``                      ``write_verilog -include_pwr_gnd``, every cell
+Parasitics            ``ele_SS.spef``, ``ele_FF.spef``   OpenRCX with the platform's rule set
+Constraints           ``ele_func_SS.sdc``,               the flow SDC of each mode, resolved at each
+                      ``ele_func_FF.sdc``,               corner
+                      ``ele_shift_SS.sdc``,
+                      ``ele_shift_FF.sdc``
+Timing models         ``ele_SS.lib``, ``ele_FF.lib``     OpenSTA ``write_timing_model``, functional mode
+===================== ================================== ===============================================
+
+Abstract
+~~~~~~~~
+
+The abstract gives the 237.654 x 159.84 um outline and the 304 signal pins
+exactly as the layout places them, on M4 at the west and east edges and on
+M5 at the south and north edges. OpenROAD's abstract writer offers VDD and
+VSS as the whole length of every M9 strap, and obstructs only the drawn
+shapes, implant layers included. We complete its LEF text in Python, so
+that:
+
+* VDD and VSS are the 16 um landing pads of the Power section, 24 on VDD
+  and 20 on VSS, and the SoC can connect the supply only where sign-off
+  assumed it lands.
+* M1 to M7 are obstructed over the whole outline except the signal pins,
+  because the block routes there everywhere.
+* M8 and M9 are obstructed on the straps alone, with the pads left open, so
+  the top can route over the block between the straps.
+* The implant layers are left out.
+
+Netlists
+~~~~~~~~
+
+``ele.v`` is the final gate-level netlist with its 95,529 logic cells and
+macros, for timing and equivalence. ``ele_lvs.v`` adds 4,694 taps, 49,530
+fillers and 61,593 decaps, and connects every one of its 211,346 instances
+to VDD and VSS, which are ports of the module.
+
+Parasitics
+~~~~~~~~~~
+
+The ASAP7 platform ships one OpenRCX rule set, with nominal RC and no
+corners, so there is no minimum or maximum RC to extract with. Both SPEF
+files come from one extraction with that rule set and are identical. Their
+names only say which libraries they go with. Sign-off reads the same single
+extraction at every corner.
+
+Constraints
+~~~~~~~~~~~
+
+Each hand-off SDC stands alone. It holds the clocks, uncertainties, derates,
+case analysis, drive and load, every exception with its reason, and the
+port budgets as numbers. ``ele_func_*.sdc`` is sign-off's functional mode,
+with ``scan_en`` held low. The flow's own ``ELE_SCAN_FREE`` switch plays no
+part in it.
+
+The flow counts each port budget from the clock's arrival at a reference
+register near the mean of its registers. That arrival differs between the
+corners by about 105 ps on ``clk_core``, so no single number serves both,
+and each mode comes as an SS and an FF file. Input delays are the budget
+plus the reference pin's late arrival (``-max``) or early arrival
+(``-min``), and output delays are the budget less it. Read at FF, for example, the SS
+numbers give a hold slack of -61.1 ps at ``score_data`` and ``scan_out``
+instead of 5.8 ps, and a setup slack of 76.3 ps instead of 191.3 ps.
+
+====== ====== ========= ============ ============ ============
+Mode   Corner Clock     Mean (ps)    Late (ps)    Early (ps)
+====== ====== ========= ============ ============ ============
+func   SS     clk_core  268.73       292.03       245.44
+func   SS     clk_ring  138.50       150.94       126.19
+func   FF     clk_core  163.56       177.10       150.01
+func   FF     clk_ring  82.63        89.30        75.96
+shift  SS     clk_core  273.83       295.58       252.09
+shift  SS     clk_ring  141.72       152.70       130.75
+shift  FF     clk_core  171.76       184.85       158.70
+shift  FF     clk_ring  86.52        92.75        80.25
+====== ====== ========= ============ ============ ============
+
+Read by OpenSTA on ``ele.v`` with the corner's SPEF, each hand-off SDC gives
+the same worst slack as the flow SDC, and leaves no endpoint unconstrained
+that the flow SDC constrains:
+
+====== ====== ================ ================ ================ ================
+Mode   Corner Setup, flow (ps) Setup, hand-off  Hold, flow (ps)  Hold, hand-off
+====== ====== ================ ================ ================ ================
+func   SS     28.500           28.500           17.761           17.762
+func   FF     191.255          191.253          5.823            5.823
+shift  SS     881.784          881.784          21.327           21.330
+shift  FF     940.546          940.546          -7.505           -7.502
+====== ====== ================ ================ ================ ================
+
+Note that these sessions read the stock ASAP7 libraries. Their clock gate
+passes no clock while its test enable is held high, so in shift 15,741
+endpoints behind the gates are untimed in both sessions alike, and the shift
+figures are not sign-off's (285.5 ps setup at SS, -11.8 ps hold at FF).
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session with only its own corner loaded, from the
+functional SDC of that corner with propagated clocks and the corner's SPEF.
+The SDCs put a ``BUFx4`` driver on every input, the clock ports included,
+and ``write_timing_model`` would count that driver's delay (about 25 ps) into
+every arc, so the model is written from a copy without
+``set_driving_cell``.
+
+The clock pins carry the block's insertion delay as ``min_clock_tree_path``
+and ``max_clock_tree_path``. The top balances its clock to these figures:
+
+========= ====== ============== ==============
+Clock     Corner Earliest (ps)  Latest (ps)
+========= ====== ============== ==============
+clk_core  SS     151.0          353.2
+clk_core  FF     94.6           231.0
+clk_ring  SS     108.5          126.9
+clk_ring  FF     68.6           82.7
+========= ====== ============== ==============
+
+``write_timing_model`` sets the SDC's derates aside, so the arcs carry no
+OCV and the top applies its own. Each output has one clock-to-output delay,
+the latest, so hold at the top's receivers is read against the slowest path
+out of the block. Every data port meets a register before any SRAM, so no
+setup, hold or clock-to-output arc runs through an SRAM. Both ``clk_core``
+insertion delays end at SRAM clock pins (``u_seg_ram`` earliest,
+``u_tile_bank0`` latest). The SRAM views are typical only, so these two
+figures are estimates, as each model's header states.
+
+Check of the views
+~~~~~~~~~~~~~~~~~~
+
+``make check-views`` prints one line for each item and ends with
+``VIEWS CHECK PASS`` or ``VIEWS CHECK FAIL``. A missing file, a line it
+cannot read, a tool that fails or a session past 15 minutes fails the check.
+
+=================== ===========================================================
+Item                Held against
+=================== ===========================================================
+GDS                 the flow's final GDS, byte for byte
+Abstract            the database: outline, every signal pin's layer and
+                    rectangle, supply pads on their own M9 straps at the
+                    landing points, obstructions covering M1 to M7 less the
+                    pins and every M8 and M9 strap, signal wiring on M7 and
+                    below
+Netlists            the database's counts of taps, fillers and decaps, none
+                    of them in ``ele.v``, every instance of ``ele_lvs.v`` on
+                    both supplies, the same ports in both
+SPEF                design name and net count
+SDC                 the flow SDC's worst setup and hold within 1 ps, and its
+                    unconstrained endpoints
+Timing models       flat timing at the same corner with the same SDC and no
+                    derate, as in the model, for every port's setup and hold
+                    requirement, every clock-to-output delay with the SDC's
+                    5 fF and with no load, and the insertion delays, each
+                    within 5 ps. The pins must equal the abstract's and the
+                    netlist's, and the nominal voltage and temperature the
+                    corner's.
+=================== ===========================================================
+
+The 5 ps tolerance is 0.5% of the ``clk_core`` period and a sixth of its
+setup uncertainty. It still shows the 25 ps of a clock port's driver, or a
+model written at the wrong corner. The check fails, as it should, on a model
+with one setup arc moved by 30 ps, and on an abstract with one pin removed.
+
+On run 7 the inputs and the clock pins agree with flat timing to within
+0.1 ps, and every output agrees exactly with no load. With the SDC's 5 fF,
+eleven outputs miss by more than 5 ps:
+
+============== ====== ============ ===================== =======================
+Output         Corner Miss (ps)    Own wire (fF)         Buffer to pin (um)
+============== ====== ============ ===================== =======================
+scan_out[0]    SS, FF 12.0, 14.3   20.6                  151
+scan_out[1]    SS, FF 7.5, 9.5     17.0                  110
+load_ready     SS, FF 7.2, 9.0     13.3                  88
+scan_out[15]   FF     6.2          16.2                  110
+scan_out[2]    FF     6.2          10.2                  89
+scan_out[3]    FF     6.4          11.4                  81
+scan_out[4]    FF     6.0          7.7                   80
+scan_out[6]    FF     5.0          8.6                   62
+============== ====== ============ ===================== =======================
+
+The model is early in every case. ``write_timing_model`` builds the load
+table of an output from its driving cell alone, while the flat timing also
+sees the load slow the wire between that cell and the pin. These outputs'
+last buffers sit 60 to 150 um from their pins, so the top would read their
+clock-to-output up to 14 ps too early. The cure is in the layout, with each
+output buffer placed at its pin.
+
+The check does not compare the SPEF with the layout beyond its net count,
+reads no hold figure of the outputs from the models, and runs no LVS or DRC
+on the views. The abstract is read by OpenROAD, but no top has been built
+on it yet.
+

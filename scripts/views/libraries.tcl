@@ -1,0 +1,28 @@
+# Cell and SRAM libraries of one corner (VIEWS_CORNER is SS or FF)
+
+set corner $::env(VIEWS_CORNER)
+if {$corner ni {SS FF}} {
+    puts "ERROR corner $corner is neither SS nor FF"
+    exit 1
+}
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set libraries {}
+foreach vt {L R SL} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+        lappend libraries $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_$date.lib.gz
+    }
+    lappend libraries $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+}
+
+# The SRAM views are typical only and serve both corners.
+lappend libraries $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_64x256.lib
+
+# Output-port timing groups in the SIMPLE libraries, harmless
+suppress_msg 1212
+foreach library $libraries {
+    if {![file readable $library]} {
+        puts "ERROR library $library not found"
+        exit 1
+    }
+    read_liberty $library
+}

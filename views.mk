@@ -1,0 +1,55 @@
+# Hand-off views of the final layout, and their own check
+
+VIEWS     ?= build/views
+NUM_CORES ?= 4
+
+VIEW_CORNERS = SS FF
+VIEW_MODES   = func shift
+VIEW_FILES   = $(VIEWS)/ele.gds $(VIEWS)/ele.lef $(VIEWS)/ele.v $(VIEWS)/ele_SS.spef \
+               $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ele_$(mode)_$(corner).sdc)) \
+               $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ele_$(corner).lib)
+
+# One tool session with its log; the log's tail shows on a failure
+view_session = $(1) > $(VIEWS)/work/$(2).log 2>&1 || { tail -20 $(VIEWS)/work/$(2).log; exit 1; }
+OPENROAD_VIEW = openroad -no_init -no_splash -threads 1 -exit
+STA_VIEW      = sta -no_init -threads 1 -exit
+
+.PHONY: views check-views
+
+# Every view is written afresh from the final database, sessions running
+# NUM_CORES at a time, each on one thread
+views:
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/work
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j$(NUM_CORES) $(VIEW_FILES)
+
+$(VIEWS)/ele.gds:
+	cp $(RESULTS)/6_final.gds $@
+
+$(VIEWS)/ele.lef:
+	$(call view_session,VIEWS_DB=$(FINAL_ODB) VIEWS_OUT=$(VIEWS) $(OPENROAD_VIEW) scripts/views/write_abstract.tcl,abstract)
+	python3 scripts/views/finish_lef.py $(VIEWS)/work/ele_raw.lef $(VIEWS)/work/layout.txt $@
+
+# ele.v and ele_lvs.v
+$(VIEWS)/ele.v:
+	$(call view_session,VIEWS_DB=$(FINAL_ODB) VIEWS_OUT=$(VIEWS) $(OPENROAD_VIEW) scripts/views/write_netlists.tcl,netlists)
+
+# ele_SS.spef and ele_FF.spef, from one extraction
+$(VIEWS)/ele_SS.spef:
+	$(call view_session,VIEWS_DB=$(FINAL_ODB) VIEWS_OUT=$(VIEWS) $(OPENROAD_VIEW) scripts/views/extract_spef.tcl,spef)
+
+# The functional SDCs also leave a copy without set_driving_cell in work/ for
+# the timing models.
+define view_sdc
+$(VIEWS)/ele_%_$(1).sdc: $(VIEWS)/ele.v $(VIEWS)/ele_SS.spef
+	$$(call view_session,VIEWS_CORNER=$(1) VIEWS_MODE=$$* VIEWS_NETLIST=$(VIEWS)/ele.v \
+	    VIEWS_SPEF=$(VIEWS)/ele_$(1).spef VIEWS_OUT=$(VIEWS) $$(STA_VIEW) scripts/views/write_sdc.tcl,sdc_$$*_$(1))
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc,$(corner))))
+
+$(VIEWS)/ele_%.lib: $(VIEWS)/ele_func_%.sdc
+	$(call view_session,VIEWS_CORNER=$* VIEWS_NETLIST=$(VIEWS)/ele.v VIEWS_SPEF=$(VIEWS)/ele_$*.spef \
+	    VIEWS_OUT=$(VIEWS) $(STA_VIEW) scripts/views/write_model.tcl,model_$*)
+
+check-views:
+	python3 scripts/check_views.py --views $(VIEWS) --results $(RESULTS) --threads $(NUM_CORES)

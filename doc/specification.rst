@@ -263,8 +263,11 @@ enable (the stall's among them) reaches the flops behind the gate.
 Flops are synthesised as ``DFFHQN`` and swapped to ``SDFH`` scan flops by our
 own script after the floorplan. Sixteen chains are stitched by location after
 global placement: chains 0 to 14 hold the ``clk_core`` flops, balanced, and
-chain 15 the ``clk_ring`` flops, so no chain mixes clocks. No chain ends on a
-synchroniser's first stage.
+chain 15 the ``clk_ring`` flops, so no chain mixes clocks. Once the clock
+tree is built, each ``clk_core`` chain is reordered inside its band so that
+the flops of one clock leaf follow each other, which keeps most scan links
+on one leaf and free of hold buffers. No chain ends on a synchroniser's first
+stage.
 
 Clock trees
 -----------
@@ -371,7 +374,10 @@ launch is never paired with a ``clk_core`` capture. In ``func`` both are held
 at 0 by case analysis, and in ``shift`` both at 1. The flow reads the ``func``
 file with ``scan_en`` left free, so that hold repair also sees the shift
 paths, and with its setup cut, because ``scan_en`` never changes between
-1 GHz edges and the ``shift`` file times it at 100 MHz. Every input is driven
+1 GHz edges and the ``shift`` file times it at 100 MHz. Paths that only the
+test modes open, such as a reset port into its synchroniser under
+``test_mode``, get a hold repair of their own with the ``shift`` file after
+the clock tree stage. Every input is driven
 by ``BUFx4_ASAP7_75t_L``, every output loads 5 fF, cells and nets are derated
 by 5%, and the typical-only SRAM views by 10%. There are no clock groups, no multicycle paths and no blanket false
 paths.

@@ -71,10 +71,16 @@ test: model-check
 early:
 	signoff run signoff/ele.toml --early $(PLACED) --out build/signoff/early
 
-# Placement picture for the README and runs/
+# Layout picture for the README and runs/: the final database, or another
+# one given as PICTURE_DB. Below about 1000 pixels the GUI leaves out the
+# standard cells, which are then under one pixel.
+PICTURE_DB    ?= $(RESULTS)/6_final.odb
+PICTURE_PNG   ?= runs/layout.png
+PICTURE_WIDTH ?= 1000
+
 picture:
-	openroad -exit -no_init -python flow/scripts/write_def.py $(PLACED) build/place.def
-	klayout -zz -r scripts/layout_picture.py -rd def_file=build/place.def -rd png=runs/placement.png
+	PICTURE_DB=$(PICTURE_DB) PICTURE_PNG=$(PICTURE_PNG) PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl
 
 ci: test ci-place early
 

@@ -1,4 +1,5 @@
-# Scan chains stitched by location, run after global placement
+# Scan chains stitched by location, run after global placement; the output
+# port buffers then move to their pins (port_buffers.tcl)
 #
 # Chains 0 to 14 hold the clk_core flops, balanced to within one flop;
 # chain 15 holds the clk_ring flops. The scan ports sit on the east edge, so
@@ -180,3 +181,7 @@ foreach net [lsort -unique $ties] {
         odb::dbNet_destroy $net
     }
 }
+
+# Then the output port buffers, the scan_out buffers among them, move to
+# their pins
+source $::env(ELE_FLOW)/scripts/port_buffers.tcl

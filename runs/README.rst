@@ -97,6 +97,28 @@ clock tree. Overflow, DRC and routed figures follow from global routing on.
      - 95,523 *
      - 12,480
      - ``release_run.rst``
+   * - 8
+     - 7342f0a
+     - clock tree stage, shift hold and global routing on run 7's placement (stopped in detailed routing)
+     - -1.4 (global routing)
+     - not recorded
+     - +15.0 (shift, after its repair), +14.5 (func)
+     - 0
+     - n/a
+     - not recorded
+     - not recorded
+     - ``clock_closure.rst``
+   * - 9
+     - 078905d
+     - clean checkout (``make release-check``), cut off in detailed routing when the machine was shut down
+     - -1.8 (global routing)
+     - not recorded
+     - +15.1 (shift, after its repair), +14.6 (func)
+     - 0
+     - n/a
+     - not recorded
+     - not recorded
+     - ``clock_closure.rst``
 
 Figures marked * count every cell on a row, taps included, as the early
 sign-off run or the detailed placer reported them.
@@ -110,7 +132,10 @@ because the constraints let the test controls time as functional paths. Run
 run 6 on, timing and hold are sign-off's, from the extracted layout, at SS
 for setup and at the worst corner for hold.
 
-Run 7 is the first build of the whole level from a clean checkout.
+Run 7 is the first build of the whole level from a clean checkout. Runs 8
+and 9 tried the new clock tree stage (balancing, SRAM taps by latency, scan
+chains reordered by clock leaf, hold repair in ``shift``); both reached
+global routing, and neither finished.
 
 RTL freeze
 ----------

@@ -125,3 +125,33 @@ The worst ``shift`` hold endpoints before its repair were
 port's input registers (``tile_data[29]`` to ``u_tile_port.input_data_q[29]``,
 -7.7 ps): the port's hold repair against the flow's extra 15 ps put eight
 BUFx2 on that input, 230 ps at SS. Global routing repair left -1.4 ps.
+
+Run 9: clean checkout, cut off in detailed routing
+---------------------------------------------------
+
+Run 9 was ``make release-check`` at commit 078905d on eight threads, with
+every fix above, the chain order included. Its logs were lost with the build
+folder when the machine was shut down during detailed routing; the figures
+below were read from them while it ran.
+
+=========================================== ===================== =====================
+Item (placement parasitics unless marked)   Run 7's tree           Run 9's tree
+=========================================== ===================== =====================
+register clock arrivals, SS                 273.6 to 349.2 ps      320.8 to 352.9 ps
+the same, 1st to 99th percentile            not read               323.6 to 351.7 ps
+SRAM clock pins, SS                         194 to 400 ps (routed) 327 to 344 ps
+worst clock pin slew                        106 ps (a long leaf)   35.6 ps
+hold buffers at the tree stage              12,143                 5,081
+of them on scan links                       9,080                  1,641
+functional                                  2,838                  2,792
+at ports                                    225                    655
+func after the tree stage, setup / hold     not read               +9.3 / +14.6 ps
+shift hold before / after its repair        not repaired           -26.7 / +15.1 ps
+global routing overflow                     0                      0
+global routing wire length                  not read               544,102 um
+hold buffers at global routing              4,405                  259
+setup WNS after global routing repair       not read               -1.8 ps
+=========================================== ===================== =====================
+
+The counts by class are those of ``scripts/clock_tree_report.tcl`` on the
+tree stage's database; the flow's own log counted 5,081 in all.

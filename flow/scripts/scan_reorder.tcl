@@ -41,22 +41,40 @@ proc ele_chain_flops {block chain} {
     return [list $net $flops]
 }
 
+# Whether a load of the last flop's output leads to the chain's scan_out
+# port through buffers that drive nothing else: the port buffer itself, or the
+# buffers that placement repair put on the wire up to it, since the port
+# buffer stands at its pin
+proc ele_leads_to_scan_out {iterm chain} {
+    for {set depth 0} {$depth < 20} {incr depth} {
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+        set output [ele_output $inst]
+        if {$output eq ""} { return 0 }
+        set net [$output getNet]
+        if {$net eq "NULL"} { return 0 }
+        set bterms [$net getBTerms]
+        if {[llength $bterms]} {
+            return [expr {[llength $bterms] == 1 && [[lindex $bterms 0] getName] eq "scan_out\[$chain\]"
+                          && [llength [$net getITerms]] == 1}]
+        }
+        set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+        if {[llength $loads] != 1 || [llength [$net getITerms]] != 2} { return 0 }
+        set iterm [lindex $loads 0]
+    }
+    return 0
+}
+
 proc ele_reorder_chain {block chain} {
     lassign [ele_chain_flops $block $chain] in_net flops
     set last_net [[[lindex $flops end] findITerm QN] getNet]
     set out_buffer ""
     foreach iterm [$last_net getITerms] {
-        if {[$iterm isInputSignal] && [string match scan_out* [[[ele_output [$iterm getInst]] getNet] getName]]} {
+        if {[$iterm isInputSignal] && [ele_leads_to_scan_out $iterm $chain]} {
             set out_buffer $iterm
         }
     }
-    foreach iterm [$last_net getITerms] {
-        if {$out_buffer eq "" && [$iterm isInputSignal]} {
-            set output [ele_output [$iterm getInst]]
-            if {$output ne "" && [llength [[$output getNet] getBTerms]]} { set out_buffer $iterm }
-        }
-    }
-    if {$out_buffer eq ""} { error "scan chain $chain: no scan_out driver on its last flop" }
+    if {$out_buffer eq ""} { error "scan chain $chain: no buffer path from its last flop to scan_out\[$chain\] alone" }
 
     # leaves in the order of the loop, flops of a leaf together
     set leaves {}

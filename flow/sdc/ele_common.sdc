@@ -1,8 +1,13 @@
 # Wismar-ELE, constraints shared by every mode (ps, fF)
 
-# The flow repairs input hold against 15 ps more than sign-off reads, because
-# routed port hold came out 14 ps below the flow's estimate in the first pass.
-set input_hold_margin [expr {[info exists ::env(ELE_SCAN_FREE)] ? -15 : 0}]
+# Inputs are held 0 ps after the reference arrival. The flow once repaired
+# input hold against 15 ps more than this, after the first pass's routed port
+# hold came out 14 ps below the flow's estimate; with the balanced tree that
+# margin put nine hold buffers on the tile inputs and left their setup at
+# -41.9 ps after the tree stage (+12.1 ps without it, on the same placement).
+# The flow's hold margin of 15 ps and the repair at global routing, with the
+# router's parasitics, now cover ports as they cover every other path.
+set input_hold_margin 0
 
 proc port_budget {clock delay inputs outputs args} {
     if {[llength $inputs]} {

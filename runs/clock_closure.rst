@@ -155,3 +155,56 @@ setup WNS after global routing repair       not read               -1.8 ps
 
 The counts by class are those of ``scripts/clock_tree_report.tcl`` on the
 tree stage's database; the flow's own log counted 5,081 in all.
+
+Run 10: two false starts, then the release run
+-----------------------------------------------
+
+Run 10 is ``make release-check`` on eight threads. Two changes went in
+first, both for the hand-off views: each output port's buffer now stands at
+its pin (``flow/scripts/port_buffers.tcl``, after global placement; the
+worst distance from pin to buffer fell from 151 um to 4.8 um), and the scan
+reorder follows the repair buffers that placement then puts on the wire from
+a chain's last flop to its ``scan_out`` buffer.
+
+The first start (commit 6d46dc3) stopped in the tree stage, since the
+reorder did not yet find ``scan_out`` behind those buffers
+(``scan chain 0: no scan_out driver on its last flop``). The second start
+(commit f8484d9) was stopped after the tree stage:
+
+.. code-block:: text
+
+   4_1_cts.log
+   Clock clk_core balanced: 8387 sinks, arrival 320.0 to 358.8 ps, 1% 325.5, 99% 357.6
+   [INFO RSZ-0046] Found 3062 endpoints with hold violations.
+        0 |       0 |       0 |            0 |    +0.0% | -79.530 | -18303.781 | u_tile_port.input_data_q[113]$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 5320 hold buffers.
+   worst slack max -41.9
+   worst slack min 14.7
+
+The three worst setup endpoints were all tile port input registers:
+``u_tile_port.input_data_q[112]`` -41.9 ps, ``[60]`` -36.8 ps and
+``[29]`` -28.4 ps, each from its ``tile_data`` port. The path of bit 112
+held nine ``BUFx2`` hold buffers (241 ps at SS). Its capture register hangs
+on the ungated register tree, whose branch to that corner ends in a 27 ps
+wire (slew 102 ps) into a leaf buffer: wire delay does not shrink at FF, so
+at FF that register is clocked 51 ps after the port's reference register,
+against 34 ps before it at SS with the derates. The hold repair filled that
+gap plus the flow's 15 ps margin plus the 15 ps that the flow added on
+inputs alone since run 7, and the setup window of the input, 350 ps at SS,
+could not take it.
+
+Two trials of the tree stage on that placement (``scripts/cts_trial``):
+
+================================================ =================== ============== ==============
+Trial                                            Registers (ps, SS)  Setup (ps)     Hold buffers
+================================================ =================== ============== ==============
+as the second start                              320.0 to 358.8      -41.9          5,320
+tree builder buffering every 60 um               331.6 to 365.8      -3.5           5,225
+inputs repaired at the flow's margin alone       320.0 to 358.8      +12.1          4,987
+================================================ =================== ============== ==============
+
+Buffering the tree's long wires shortened the gap but raised the insertion
+delay above the specification's 350 ps, so the third start (commit
+e524302) drops the inputs' extra 15 ps: ports are now repaired at the flow's
+15 ps margin like every other path, and again at global routing with the
+router's parasitics.

@@ -10,22 +10,27 @@ macro on ASAP7 at 1.0 GHz with six SRAM macros and two projection lanes.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed block of run 7 (`runs/release_run.rst`): tile banks
-along the north edge, pose buffer north-east, segment buffer south-east, the
-M8 and M9 supply straps over everything.
+The picture is the routed block of run 7 (`runs/release_run.rst`), the
+flow's own final image: tile banks along the north edge, pose buffer
+north-east, segment buffer south-east, the M8 and M9 supply straps over
+everything. `make picture` now draws a final database with the macros,
+the standard cells and the signal routing apart, and the straps left out.
 
 ## Status
 
-The design is **not signed off**. The whole level builds from a clean
-checkout to GDS (`make release-check`, run 7 at commit f99ea21), and its
-second sign-off run passes every check but two: one hold miss in scan shift and one
-register clock pin over the clock slew limit. Our own checks pass but for the
-clock skew and insertion delay, which the SRAM clock pins set. The RTL is
-frozen at commit 37b28bf (`runs/README.rst`). Every open item stands in
-`signoff/pending` with its figure and cause.
+The design is **not signed off**. Run 7 (commit f99ea21) built the whole
+level from a clean checkout to GDS and failed sign-off on one hold miss in
+scan shift and one register clock pin over the clock slew limit, and missed
+our own clock skew and insertion figures. The fixes (balanced clock trees,
+SRAM taps by latency, scan chains reordered by clock leaf, hold repair in
+`shift`, output port buffers at their pins) are in run 10, `make
+release-check` at commit e524302, whose tree stage and global routing are
+recorded in `runs/clock_closure.rst`; its sign-off figures are not in this
+table yet. The RTL is frozen at commit 37b28bf (`runs/README.rst`). Every
+open item stands in `signoff/pending` with its figure and cause.
 
 Figures are from run 7's layout and its second sign-off run, configuration
-of commit bf10b96, unless the row says otherwise.
+of commit bf10b96, unless the row names run 10.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -34,6 +39,9 @@ of commit bf10b96, unless the row says otherwise.
 | Setup at SS, shift | 0 or more | +285 ps | sign-off, run 7 |
 | Hold, every mode and corner | 0 or more | -11.8 ps, one path in shift at FF (open); func +5.8 ps at FF | sign-off, run 7 |
 | Clock slew | sign-off limit | 72.7 ps at one of 8,507 register pins against 60 ps at TT (open) | sign-off, run 7 |
+| clk_core register clock arrivals | balanced | 320.0 to 358.8 ps at SS, placement estimate | tree stage, run 10, e524302 |
+| Hold buffers at the tree stage | few | 4,989: 1,625 scan links, 2,716 functional, 648 ports (run 7: 12,143) | tree report, run 10, e524302 |
+| Global routing | no overflow | 0 overflow, 543,109 um, setup -6.2 ps after repair | run 10, e524302 |
 | Port budgets, constraints, crossings | sign-off | pass | sign-off, run 7 |
 | DRC, LVS, routing | sign-off | pass, 0 router violations (antenna: no rules in the kit) | sign-off, run 7 |
 | Static IR drop | 3% per rail | 1.61% VDD, 1.93% VSS, fed at the landing points | sign-off, run 7 |
@@ -53,15 +61,24 @@ of commit bf10b96, unless the row says otherwise.
 Closed: specification, interface and integration notes; reference model and
 cases; the RTL, frozen; the testbench; constraints for both modes; the flow
 to GDS with our own scan stitching, clock tree and power grid scripts; the
-supply landing pattern; our own checks, each seen to fail once on a bad
-input.
+supply landing pattern; the view writers and their check (`make views`,
+`make check-views`); the scan capture simulation; our own checks, each seen
+to fail once on a bad input.
 
-Open: the shift hold miss, the one clock slew pin, and the SRAM clock pins'
-latency, which sets the skew and insertion delay misses (`signoff/pending`).
-The next run also drops the hold margin back to 15 ps, since 25 ps cost
-16,548 hold buffers in run 7. Three mutants survive the bench without
-changing any port; `signoff/pending` gives the reasons. The hand-off views
-(LEF, Liberty at SS and FF, SPEF, SDC) are not built yet.
+Open: sign-off of run 10, which closes or keeps the shift hold, clock slew,
+skew and insertion items of `signoff/pending`; the hand-off views built from
+a signed-off database; release 1.0. Three mutants survive the bench without
+changing any port; `signoff/pending` gives the reasons.
+
+## Hand-off views
+
+`make views` writes the views that the SoC top takes from the final
+database into `build/views`: GDS, LEF abstract, gate-level and LVS
+netlists, SPEF at SS and FF, stand-alone SDC for `func` and `shift` at each
+corner, and Liberty timing models at SS and FF. `make check-views` holds them
+against the database and flat timing. The integration notes
+(`doc/integration.rst`) list each view, what was checked on it and what was
+not, and the clock insertion delay that the SoC's tree has to match.
 
 ## Layout of the repository
 
@@ -72,16 +89,17 @@ changing any port; `signoff/pending` gives the reasons. The hand-off views
 | `tb/` | the self-checking testbench and our own SRAM models |
 | `model/` | the bit-exact reference model; it writes `tests/cases/` |
 | `flow/` | ORFS settings, constraints by mode and our hook scripts |
-| `scripts/` | checks of our own and the layout picture |
-| `signoff/` | sign-off configuration and the locked limits |
-| `runs/` | run table, run records and pictures |
+| `scripts/` | checks of our own, the view writers and the layout picture |
+| `signoff/` | sign-off configuration, the locked limits and the open items |
+| `runs/` | run table, run records, pictures and recorded figures |
 
 ## Tools
 
 The project needs the `signoff` command, which is the project's sign-off;
 only its SIGNOFF PASS counts as signed off. It also needs OpenROAD-flow-scripts
-(`$FLOW_HOME`) with the ASAP7 platform, Yosys, OpenROAD, Verilator, KLayout
-and Python 3 with numpy. The ASAP7 platform's views are used where they lie.
+(`$FLOW_HOME`) with the ASAP7 platform, Yosys, OpenROAD and OpenSTA (`sta`),
+Verilator, Icarus Verilog, KLayout and Python 3 with numpy. The ASAP7
+platform's views are used where they lie.
 
 ## Running
 
@@ -93,23 +111,25 @@ It checks the generated cases against the model, runs `signoff run
 signoff/ele.toml --only lock,design,bench,mutants,coverage`, takes the design
 through detailed placement with the placement gate and the floorplan and scan
 check (`make ci-place`), and runs `signoff run --early` on the placed
-database. A CI run from a clean clone took 16 minutes on four threads at
-commit 8d22841.
+database. A CI run from a clean clone with an empty home folder took 13 minutes on four threads at commit 078905d, and 39 minutes at commit e524302 while a detailed route ran beside it.
 
 The whole build is
 
     make signoff
 
 which runs the flow to GDS (`make finish`), then `signoff run
-signoff/ele.toml`, then our own checks (`make own-checks`): the scan shift
-simulation through all sixteen chains (`scripts/scan_shift.py`), the
-four-state reset simulation in Icarus on the RTL and on the synthesised and
-final netlists (`scripts/reset_xsim.py`), and the block figures
-(`scripts/figures.py`: SLVT share, utilisation, clock insertion delay and
-skew, and the stall and broadcast nets' slack from flat timing, written to
-`runs/block_figures.txt` and `runs/stall_broadcast.txt`). `make
+signoff/ele.toml`, then our own checks (`make own-checks`), then the views
+(`make views`, `make check-views`). Our own checks are the scan shift
+simulation through all sixteen chains (`scripts/scan_shift.py`), the scan
+capture simulation with stall and clock gate enable faults
+(`scripts/scan_capture.py`), the four-state reset simulation in Icarus on the
+RTL and on the synthesised and final netlists (`scripts/reset_xsim.py`), and
+the block figures (`scripts/figures.py`: SLVT share, utilisation, clock
+insertion delay and skew, and the stall and broadcast nets' slack from flat
+timing, written to `runs/block_figures.txt` and `runs/stall_broadcast.txt`).
+Every step runs even after one fails, and the target fails if any did. `make
 release-check` does the same in a clean clone beside this checkout, with its
-build folder under `/var/cache`; it takes about two and a half hours on eight
-threads. Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`,
-`route`, `cases` (regenerates `tests/cases/`), `picture`. The build folder is
-`build/`.
+build folder under `/var/cache`; it takes about three hours on eight threads. Other targets: `make synth`,
+`floorplan`, `place`, `cts` (the tree stage, then hold repair in `shift`),
+`grt`, `route`, `cases` (regenerates `tests/cases/`), `picture`. The build
+folder is `build/`.

@@ -206,25 +206,26 @@ every arc, so the model is written from a copy without
 ``set_driving_cell``.
 
 The clock pins carry the block's insertion delay as ``min_clock_tree_path``
-and ``max_clock_tree_path``. The top balances its clock to these figures:
+and ``max_clock_tree_path``. The top balances its clock to these figures,
+rising edge, from the models of release 1.0 (run 10, commit e524302):
 
 ========= ====== ============== ==============
 Clock     Corner Earliest (ps)  Latest (ps)
 ========= ====== ============== ==============
-clk_core  SS     151.0          353.2
-clk_core  FF     94.6           231.0
-clk_ring  SS     108.5          126.9
-clk_ring  FF     68.6           82.7
+clk_core  SS     231.3          294.6
+clk_core  FF     143.8          193.8
+clk_ring  SS     107.8          122.8
+clk_ring  FF     67.9           81.0
 ========= ====== ============== ==============
 
 ``write_timing_model`` sets the SDC's derates aside, so the arcs carry no
 OCV and the top applies its own. Each output has one clock-to-output delay,
 the latest, so hold at the top's receivers is read against the slowest path
 out of the block. Every data port meets a register before any SRAM, so no
-setup, hold or clock-to-output arc runs through an SRAM. Both ``clk_core``
-insertion delays end at SRAM clock pins (``u_seg_ram`` earliest,
-``u_tile_bank0`` latest). The SRAM views are typical only, so these two
-figures are estimates, as each model's header states.
+setup, hold or clock-to-output arc runs through an SRAM. The insertion
+delays include the SRAM clock pins, whose views are typical only, so the
+models are estimates where they rest on them, as each model's header
+states.
 
 Check of the views
 ~~~~~~~~~~~~~~~~~~
@@ -262,29 +263,12 @@ setup uncertainty. It still shows the 25 ps of a clock port's driver, or a
 model written at the wrong corner. The check fails, as it should, on a model
 with one setup arc moved by 30 ps, and on an abstract with one pin removed.
 
-On run 7 the inputs and the clock pins agree with flat timing to within
-0.1 ps, and every output agrees exactly with no load. With the SDC's 5 fF,
-eleven outputs miss by more than 5 ps:
-
-============== ====== ============ ===================== =======================
-Output         Corner Miss (ps)    Own wire (fF)         Buffer to pin (um)
-============== ====== ============ ===================== =======================
-scan_out[0]    SS, FF 12.0, 14.3   20.6                  151
-scan_out[1]    SS, FF 7.5, 9.5     17.0                  110
-load_ready     SS, FF 7.2, 9.0     13.3                  88
-scan_out[15]   FF     6.2          16.2                  110
-scan_out[2]    FF     6.2          10.2                  89
-scan_out[3]    FF     6.4          11.4                  81
-scan_out[4]    FF     6.0          7.7                   80
-scan_out[6]    FF     5.0          8.6                   62
-============== ====== ============ ===================== =======================
-
-The model is early in every case. ``write_timing_model`` builds the load
-table of an output from its driving cell alone, while the flat timing also
-sees the load slow the wire between that cell and the pin. These outputs'
-last buffers sit 60 to 150 um from their pins, so the top would read their
-clock-to-output up to 14 ps too early. The cure is in the layout, with each
-output buffer placed at its pin.
+On release 1.0 (run 10, commit e524302) the check passed all 693 items.
+On run 7 eleven outputs had missed by up to 14.3 ps, because their last
+buffers sat 60 to 150 um from their pins and ``write_timing_model`` builds
+an output's load table from its driving cell alone. The flow now places each
+output port buffer at its pin (``flow/scripts/port_buffers.tcl``), and every
+output's clock-to-output in the models is within 0.4 ps of flat timing.
 
 The check does not compare the SPEF with the layout beyond its net count,
 reads no hold figure of the outputs from the models, and runs no LVS or DRC

@@ -119,6 +119,17 @@ clock tree. Overflow, DRC and routed figures follow from global routing on.
      - not recorded
      - not recorded
      - ``clock_closure.rst``
+   * - 10
+     - e524302
+     - clean checkout to GDS and sign-off (``make release-check``), release 1.0
+     - +19.9 (func), +288.4 (shift)
+     - 0
+     - +3.1 (shift, FF)
+     - 0
+     - 0
+     - 84,500 *
+     - 11,698
+     - ``release_run_10.rst``
 
 Figures marked * count every cell on a row, taps included, as the early
 sign-off run or the detailed placer reported them.
@@ -135,7 +146,8 @@ for setup and at the worst corner for hold.
 Run 7 is the first build of the whole level from a clean checkout. Runs 8
 and 9 tried the new clock tree stage (balancing, SRAM taps by latency, scan
 chains reordered by clock leaf, hold repair in ``shift``); both reached
-global routing, and neither finished.
+global routing, and neither finished. Run 10 is the release run of 1.0;
+it passes sign-off but for two gate-level runs of the final netlist.
 
 RTL freeze
 ----------

@@ -1,15 +1,15 @@
 name,figure,value
 ele,bench_samples_per_cycle,1.95
-ele,cell_area_um2,12479.8
+ele,cell_area_um2,11698.3
 ele,core_area_um2,36288.1
 ele,die_area_um2,37986.6
 ele,excepted_endpoints,882
 ele,exceptions,12
-ele,hold_slack_ns,-0.01179
+ele,hold_slack_ns,0.003081
 ele,max_delays_ns,1
 ele,period_ns,1
-ele,power_mw,67.4676
-ele,setup_slack_ns,0.0285
+ele,power_mw,67.2281
+ele,setup_slack_ns,0.019858
 ele,synth_cells,77606
 ele,timed_endpoints,36312
-ele,wire_length_um,430472
+ele,wire_length_um,420703

@@ -8,67 +8,70 @@ frame, sampled, projected through a two-coefficient lens model into the
 orientation penalty to its particle's 24-bit score. The block is one flat hard
 macro on ASAP7 at 1.0 GHz with six SRAM macros and two projection lanes.
 
-![Routed layout](runs/layout.png)
+![Routed layout of release 1.0](runs/layout.png)
 
-The picture is the routed block of run 7 (`runs/release_run.rst`), the
-flow's own final image: tile banks along the north edge, pose buffer
-north-east, segment buffer south-east, the M8 and M9 supply straps over
-everything. `make picture` now draws a final database with the macros,
-the standard cells and the signal routing apart, and the straps left out.
+The routed block of release 1.0 (run 10), drawn by `make picture` from its
+final database: the six SRAM macros as pale green blocks (tile banks along
+the north edge, pose buffer north-east, segment buffer south-east), the
+standard cells in grey under the signal and clock routing of M2 to M7, each
+layer in its own colour, and the pins on the edges. Supply rails and straps,
+taps, fill and decaps are left out.
 
 ## Status
 
-The design is **not signed off**. Run 7 (commit f99ea21) built the whole
-level from a clean checkout to GDS and failed sign-off on one hold miss in
-scan shift and one register clock pin over the clock slew limit, and missed
-our own clock skew and insertion figures. The fixes (balanced clock trees,
-SRAM taps by latency, scan chains reordered by clock leaf, hold repair in
-`shift`, output port buffers at their pins) are in run 10, `make
-release-check` at commit e524302, whose tree stage and global routing are
-recorded in `runs/clock_closure.rst`; its sign-off figures are not in this
-table yet. The RTL is frozen at commit 37b28bf (`runs/README.rst`). Every
-open item stands in `signoff/pending` with its figure and cause.
+**Release 1.0 is run 10, `make release-check` at commit e524302, and it is
+not signed off.** Its sign-off run passes every check but gate-level
+simulation (`runs/release_run_10.rst`); a second sign-off run on the same
+layout with the closed rows removed and `--record` ends `SIGNOFF OPEN` with
+gatesim the only open check: the final netlist fails two of the bench's
+gate-level runs (`reset_both`, seeds 1 and 2, from every start), which the
+synthesised netlist passes. The cause is not diagnosed yet; it appeared with
+the scan chains reordered by clock leaf, and it stands in `signoff/pending`.
+The three rows that run 7 left (hold in `shift` at FF, clock slew at TT)
+are closed. The RTL is frozen at commit 37b28bf (`runs/README.rst`).
 
-Figures are from run 7's layout and its second sign-off run, configuration
-of commit bf10b96, unless the row names run 10.
+Figures are from run 10 (commit e524302) and its sign-off run unless the row
+says otherwise.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Sustained scoring rate | at least 1.6 samples a cycle | 1.950 | bench `+test=workload`, 37b28bf |
-| clk_core setup at SS, func | 0 or more | +28.5 ps | sign-off, run 7 |
-| Setup at SS, shift | 0 or more | +285 ps | sign-off, run 7 |
-| Hold, every mode and corner | 0 or more | -11.8 ps, one path in shift at FF (open); func +5.8 ps at FF | sign-off, run 7 |
-| Clock slew | sign-off limit | 72.7 ps at one of 8,507 register pins against 60 ps at TT (open) | sign-off, run 7 |
-| clk_core register clock arrivals | balanced | 320.0 to 358.8 ps at SS, placement estimate | tree stage, run 10, e524302 |
-| Hold buffers at the tree stage | few | 4,989: 1,625 scan links, 2,716 functional, 648 ports (run 7: 12,143) | tree report, run 10, e524302 |
-| Global routing | no overflow | 0 overflow, 543,109 um, setup -6.2 ps after repair | run 10, e524302 |
-| Port budgets, constraints, crossings | sign-off | pass | sign-off, run 7 |
-| DRC, LVS, routing | sign-off | pass, 0 router violations (antenna: no rules in the kit) | sign-off, run 7 |
-| Static IR drop | 3% per rail | 1.61% VDD, 1.93% VSS, fed at the landing points | sign-off, run 7 |
-| Power on the workload | estimate | 67.5 mW | sign-off, run 7 |
-| Equivalence, RTL match, gate-level simulation | sign-off | pass | sign-off, run 7 |
-| Bench, coverage, mutants | 90% lines and branches, mutant bars | 100% lines, 99.6% branches; 29 of 30 and 18 of 20 caught | sign-off, run 7 |
-| Cells | about 50,000 (ceiling 100,000) | 77,606 synthesised, 95,523 placed | sign-off, run 7 |
-| Outline | 3:2, 54% at the floorplan | core 233.334 x 155.520 um, die 237.654 x 159.840 um (37,987 um2); 58.4% after routing | run 7 |
-| SLVT share | at most 32% of cells | 3.18% | `scripts/figures.py`, run 7 |
-| Stall nets, flat timing | figure | +49 ps at SS, 6,712 flops reached | `runs/stall_broadcast.txt`, run 7 |
-| Broadcast nets, flat timing | figure | +104 ps at SS, 538 flops reached | `runs/stall_broadcast.txt`, run 7 |
-| clk_core skew between registers | 25 ps (stage budget) | 127.2 ps at SS, 82.5 at FF (open) | `scripts/figures.py`, run 7 |
-| clk_core insertion delay | 350 ps at SS | 399.5 ps at an SRAM pin, 326.2 ps at registers (open) | `scripts/figures.py`, run 7 |
-| Scan shift, all sixteen chains | pass | pass, 8,507 scan flops | `scripts/scan_shift.py`, run 7 |
-| No unknown control output after reset | pass | pass on RTL, synthesised and final netlists | `scripts/reset_xsim.py`, run 7 |
+| Sustained scoring rate (`FIGURE samples_per_cycle`, workload run) | at least 1.6 samples a cycle | 1.95 | sign-off goals, run 10, e524302 |
+| clk_core setup at SS, func | 0 or more | +19.9 ps (FF +184.9, TT +127.8) | sign-off, run 10, e524302 |
+| Setup at SS, shift | 0 or more | +288.4 ps | sign-off, run 10, e524302 |
+| Hold, every mode and corner | 0 or more | +3.1 ps worst (shift, FF); func +6.1 ps at FF | sign-off, run 10, e524302 |
+| Clock slew | sign-off limit | 31.0 ps worst | sign-off, run 10, e524302 |
+| Port budgets, constraints, crossings | sign-off | pass (port skew 25.7 ps) | sign-off, run 10, e524302 |
+| DRC, LVS, routing | sign-off | pass, 0 router violations (antenna: no rules in the kit) | sign-off, run 10, e524302 |
+| Static IR drop | 3% per rail | 1.93% worst, fed at the landing points | sign-off, run 10, e524302 |
+| Power on the workload | estimate | 67.2 mW | sign-off, run 10, e524302 |
+| Equivalence, RTL match | sign-off | pass | sign-off, run 10, e524302 |
+| Gate-level simulation | every run on both netlists | synthesised: pass; final: 2 of 11 runs fail (open) | sign-off, run 10, e524302 |
+| Bench, coverage, mutants | 90% lines and branches, mutant bars | 100% lines, 99.6% branches; 29 of 30 and 18 of 20 caught | sign-off, run 10, e524302 |
+| Cells | about 50,000 (ceiling 100,000) | 77,606 synthesised, 84,500 placed | sign-off, run 10, e524302 |
+| Outline | 3:2, 54% at the floorplan | die 237.654 x 159.840 um (37,987 um2); 56.3% after routing | sign-off, run 10, e524302 |
+| Hold buffers at the tree stage | by class | 4,989: 1,625 scan links, 2,716 functional, 648 ports (run 7: 12,143) | `scripts/clock_tree_report.tcl`, run 10, e524302 |
+| SLVT share | at most 32% of cells | 3.85% | `scripts/figures.py`, run 10, e524302 |
+| clk_core insertion delay | 350 ps at SS | 337.9 ps (SRAMs 289.0 to 318.8); FF 214.8 ps | `scripts/figures.py`, run 10, e524302 |
+| clk_core skew between registers, no derates | 25 ps (stage budget) | 40.8 ps at SS, 29.4 ps at FF (open; run 7: 104.5 and 68.6) | `scripts/figures.py`, run 10, e524302 |
+| clk_core clock variation the tree does not share | 15 ps (stage budget) | 28.0 ps at SS, 17.3 ps at FF (open) | `scripts/figures.py`, run 10, e524302 |
+| Stall nets, flat timing | figure | +35 ps at SS (+482 at FF), 6,712 flops reached | `runs/stall_broadcast.txt`, run 10, e524302 |
+| Broadcast nets (start point, step, lens and intrinsic constants), flat timing | figure | +105 ps at SS (+499 at FF), 538 flops reached | `runs/stall_broadcast.txt`, run 10, e524302 |
+| Scan shift, all sixteen chains | pass | pass, 8,507 scan flops | `scripts/scan_shift.py`, run 10, e524302 |
+| Scan capture with stall and enable faults | faults detected | pass | `scripts/scan_capture.py`, run 10, e524302 |
+| No unknown control output after reset | pass | pass on RTL, synthesised and final netlists | `scripts/reset_xsim.py`, run 10, e524302 |
+| Hand-off views against the database and flat timing | pass | `VIEWS CHECK PASS`, 693 items; timing models within 0.4 ps of flat timing at every output (run 7: 14.3 ps) | `make check-views`, run 10, e524302 |
 
 Closed: specification, interface and integration notes; reference model and
 cases; the RTL, frozen; the testbench; constraints for both modes; the flow
-to GDS with our own scan stitching, clock tree and power grid scripts; the
-supply landing pattern; the view writers and their check (`make views`,
-`make check-views`); the scan capture simulation; our own checks, each seen
-to fail once on a bad input.
+to GDS with our own scan stitching and reordering, clock tree balancing,
+shift hold repair and power grid scripts; the supply landing pattern; hold in
+`shift`, clock slew, the hold buffer count; the view writers and their check;
+the scan capture simulation (design review S3); our own checks, each seen to
+fail once on a bad input.
 
-Open: sign-off of run 10, which closes or keeps the shift hold, clock slew,
-skew and insertion items of `signoff/pending`; the hand-off views built from
-a signed-off database; release 1.0. Three mutants survive the bench without
-changing any port; `signoff/pending` gives the reasons.
+Open (`signoff/pending`): the final netlist's two `reset_both` gate-level
+runs; the clk_core register skew and the unshared clock variation, which miss the stage budget after three attempts; three mutants that survive the bench without changing any
+port, with their reasons.
 
 ## Hand-off views
 

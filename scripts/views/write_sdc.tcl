@@ -138,7 +138,7 @@ proc convert_command {command} {
         return
     }
 
-    # The sign-off helper is needed here, but not in the hand-off
+    # The sign-off command's SDC procedures are needed here, but not in the hand-off
     if {$verb eq "source" && [lindex $words end] eq "/opt/signoff/sdc.tcl"} {
         uplevel #0 $command
         keep_comments

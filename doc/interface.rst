@@ -332,4 +332,6 @@ is high and follow their functional enable in capture, so faults on the
 enables, the stall among them, are seen by the flops behind them. In
 ``test_mode`` the synchronised resets are replaced by the reset inputs, so the
 tester controls them directly, and the memories' chip enables are held off
-while ``scan_en`` is high.
+while ``test_mode`` is high. No shift cycle, and no capture cycle from a
+shifted state, writes a memory, so the pose, segment and tile buffers keep
+their contents through a scan test.

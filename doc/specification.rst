@@ -208,7 +208,11 @@ Instance            Macro              Size (um)       Contents
 =================== ================== =============== ==========================================
 
 Each macro sits behind a wrapper (``ele_sram_64x256``, ``ele_sram_256x128``)
-whose chip enable is held off while ``scan_en`` is high. The kit's model of
+whose chip enable is held off while ``test_mode`` is high, for the whole scan
+test: a capture cycle after a shift starts from shifted write enables and
+addresses, and the domain's reset clears the write enable registers only a
+cycle or two later, so only ``test_mode`` keeps every capture cycle from
+writing. The kit's model of
 ``fakeram_256x128`` ORs a write into the old word, and the kit ships no model
 of ``fakeram7_64x256``, so we keep our own models of both in ``tb/sram/``: a
 write replaces the word, a read returns the old word in the next cycle, and

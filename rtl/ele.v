@@ -200,7 +200,7 @@ module ele #(
 
   ele_sram_64x256 u_pose_ram (
     .clk          (clk_core),
-    .scan_en      (scan_en),
+    .test_mode    (test_mode),
     .chip_enable  (pose_write | pose_read),
     .write_enable (pose_write),
     .address      (pose_write ? pose_write_address : pose_read_address),
@@ -210,7 +210,7 @@ module ele #(
 
   ele_sram_256x128 u_seg_ram (
     .clk          (clk_core),
-    .scan_en      (scan_en),
+    .test_mode    (test_mode),
     .chip_enable  (segment_write | segment_read),
     .write_enable (segment_write),
     .address      (segment_write ? segment_write_address : segment_read_address),
@@ -410,7 +410,7 @@ module ele #(
 
   ele_sram_256x128 u_tile_bank0 (
     .clk          (clk_core),
-    .scan_en      (scan_en),
+    .test_mode    (test_mode),
     .chip_enable  (bank_enable[0]),
     .write_enable (bank_write[0]),
     .address      (bank_address[7:0]),
@@ -420,7 +420,7 @@ module ele #(
 
   ele_sram_256x128 u_tile_bank1 (
     .clk          (clk_core),
-    .scan_en      (scan_en),
+    .test_mode    (test_mode),
     .chip_enable  (bank_enable[1]),
     .write_enable (bank_write[1]),
     .address      (bank_address[15:8]),
@@ -430,7 +430,7 @@ module ele #(
 
   ele_sram_256x128 u_tile_bank2 (
     .clk          (clk_core),
-    .scan_en      (scan_en),
+    .test_mode    (test_mode),
     .chip_enable  (bank_enable[2]),
     .write_enable (bank_write[2]),
     .address      (bank_address[23:16]),
@@ -440,7 +440,7 @@ module ele #(
 
   ele_sram_256x128 u_tile_bank3 (
     .clk          (clk_core),
-    .scan_en      (scan_en),
+    .test_mode    (test_mode),
     .chip_enable  (bank_enable[3]),
     .write_enable (bank_write[3]),
     .address      (bank_address[31:24]),

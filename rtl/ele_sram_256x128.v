@@ -1,7 +1,7 @@
 // 256x128 single-port SRAM wrapper
 module ele_sram_256x128 (
   input  wire         clk,
-  input  wire         scan_en,
+  input  wire         test_mode,
   input  wire         chip_enable,
   input  wire         write_enable,
   input  wire [7:0]   address,
@@ -9,10 +9,11 @@ module ele_sram_256x128 (
   output wire [127:0] read_data
 );
 
-  // chip enable held off during scan shift
+  // chip enable held off for the whole scan test: no shift cycle, and no capture
+  // cycle from a shifted state, writes the memory
   fakeram_256x128 u_macro (
     .clk     (clk),
-    .ce_in   (chip_enable & ~scan_en),
+    .ce_in   (chip_enable & ~test_mode),
     .we_in   (write_enable),
     .addr_in (address),
     .wd_in   (write_data),

@@ -1522,9 +1522,10 @@ module ele_tb;
     ring_lock = 1'b0;
   endtask
 
-  // A segment record ends just before a scan shift, so its word falls due while scan_en is high and must never
-  // reach the buffer. Both resets are asserted in test mode before scan_en falls, because the shift scrambles
-  // every flop and a capture cycle could otherwise write.
+  // A segment record ends just before a scan shift, so its word falls due in test mode and must never reach the
+  // buffer. The memories' chip enables are held off while test_mode is high, so neither the shift nor the capture
+  // cycles after it, which start from shifted write enables, write them. Both resets are asserted in test mode
+  // before scan_en falls, so that every register is reset before test_mode falls.
   task automatic scan_after_record(input int slot, input int index);
     int line;
     int core_from;

@@ -76,14 +76,30 @@ repair 2 more. Run 7's setup margin at SS fell by 8.6 ps; the tile inputs,
 which the tree stage had left at -41.9 ps in the second start, are no longer
 among the worst paths.
 
-Open: the final netlist fails the bench run ``reset_both`` from every start,
-at the last frame, which follows a scan shift in the middle of the run. The
-synthesised netlist passes it, and so did run 7's final netlist, whose chains
-were in location order. Run 10 reorders the chains by clock leaf after the
-tree stage, so the shift leaves other values in the registers; a register
-without reset or an SRAM write enable that the shifted values reach, and
-that the design reads before reloading it, would give this. It is not
-diagnosed yet and stands in ``signoff/pending``.
+Open at the end of the run: the final netlist fails the bench run
+``reset_both`` from every start, at the last frame, which follows a scan
+shift in the middle of the run. The synthesised netlist passes it, and so did
+run 7's final netlist, whose chains were in location order.
+
+Diagnosis after the run: the same two gate-level runs were repeated from
+sign-off's own command lines, with copies of the two memory models that print
+every write, on the final and on the synthesised netlist, and the writes
+compared. They agree up to the scan shift. On the first ``clk_core`` edge
+after ``scan_en`` falls (27,580.5 ns in seed 1), the final netlist writes
+pose word 63 with shifted data, and a tile word one cycle later; the
+synthesised netlist writes nothing there. The chip enables were held off only
+while ``scan_en`` was high, and the memories' write enables come from
+registers that hold shifted values on those first edges: the bench asserts
+both resets before ``scan_en`` falls, but the load port takes the reset one
+cycle after the domain, so its write enable register is cleared only on the
+second capture edge (the tile bank's write on the next edge was not traced
+to its register). Which
+value a write enable receives depends on its neighbour in the chain; the
+reorder by clock leaf gave it a 1. The bench's frame after the shift then
+scores with the overwritten pose. The cause is in the design, not in the
+chain order: the chip enables are now held off for the whole scan test, while
+``test_mode`` is high (commit 17c92fe, the memory wrappers), so no capture
+cycle from a shifted state writes a memory.
 
 Worst paths in sign-off's reports (slack in ns; setup sorted over the paths
 that each report lists, hold as listed):
@@ -133,4 +149,4 @@ by up to 14.3 ps. ``layout.png`` is ``make picture`` on this run's final
 database.
 
 Not run here: the CI command itself (it ran apart, from a clean clone, and
-passed), and any diagnosis of the gate-level failure.
+passed).

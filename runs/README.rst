@@ -156,14 +156,18 @@ The RTL is frozen at commit 37b28bf, the last change under ``rtl/``. Runs 6
 and 7 were built from it, and the bench, coverage, mutants, gate-level
 simulation of the synthesised and final netlists, equivalence and the ``rtl``
 check all passed on run 7. From here an RTL change needs a reason from a
-report, a review finding or a failing test, named in its commit. The outline
+report, a review finding or a failing test, named in its commit. One has
+followed: commit 17c92fe holds the memories' chip enables off while
+``test_mode`` is high rather than only while ``scan_en`` is high, after run
+10's final netlist failed two gate-level bench runs on a memory write in the
+first capture cycle after a scan shift (``release_run_10.rst``). The outline
 that 54% starting utilisation gives for the frozen netlist (3:2, scan flops
 and taps counted) is a core of 233.334 x 155.520 um in a die of
 237.654 x 159.840 um, 37,987 um2.
 
-``signoff.csv`` holds the main figures of run 7's second sign-off run, as
+``signoff.csv`` holds the main figures of run 10's second sign-off run, as
 ``signoff run signoff/ele.toml --record`` wrote them; the ``record`` check
 compares later runs with it. ``block_figures.txt`` and
-``stall_broadcast.txt`` are written by ``scripts/figures.py`` from the same
-layout and that run's parasitics. ``layout.png`` is the flow's final layout
-image of run 7, scaled down.
+``stall_broadcast.txt`` are written by ``scripts/figures.py`` from run 10's
+layout and parasitics, and ``layout.png`` is ``make picture`` on run 10's
+final database.

@@ -60,7 +60,12 @@ Rules for the SoC
   two ``clk_ring`` cycles before a ring reset of the block alone.
 * Keep both clocks running during either reset, and hold both resets low
   together for at least 8 ``clk_ring`` cycles at power-up.
-* Hold ``scan_en`` and ``test_mode`` low in functional operation.
+* Hold ``scan_en`` and ``test_mode`` low in functional operation. The
+  memories' chip enables are held off while ``test_mode`` is high, so the
+  pose, segment and tile buffers keep their contents through a scan test;
+  hold both resets low from before ``scan_en`` falls for the last time until
+  after ``test_mode`` falls, so that every register is reset before
+  functional operation resumes.
 
 Power
 -----

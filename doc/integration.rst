@@ -64,8 +64,8 @@ Rules for the SoC
   memories' chip enables are held off while ``test_mode`` is high, so the
   pose, segment and tile buffers keep their contents through a scan test;
   hold both resets low from before ``scan_en`` falls for the last time until
-  after ``test_mode`` falls, so that every register is reset before
-  functional operation resumes.
+  at least 8 ``clk_ring`` cycles after ``test_mode`` falls, so that every
+  register is reset before functional operation resumes.
 
 Power
 -----

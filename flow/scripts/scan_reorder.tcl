@@ -6,7 +6,9 @@
 # its flops, its ports and its loop through the band; inside it, the flops of
 # one leaf net follow each other, the leaves in the order in which the loop
 # first meets them. A synchroniser's first stage is still followed by its own
-# second stage, and no chain ends on a first stage.
+# second stage, and no chain ends on a first stage. A scan link that
+# placement repair buffered is followed through its buffers, and those that
+# drive nothing once the chain is stitched again are removed.
 
 proc ele_scan_load {net} {
     foreach iterm [$net getITerms] {
@@ -31,14 +33,61 @@ proc ele_chain_flops {block chain} {
     }
     if {$first eq ""} { error "scan_in\[$chain\] reaches no scan input" }
     set flops {}
+    set buffers {}
     set load $first
     while {$load ne ""} {
         set inst [$load getInst]
         if {[llength $flops] > 20000} { error "scan chain $chain does not end" }
         lappend flops $inst
-        set load [ele_scan_load [[$inst findITerm QN] getNet]]
+        lassign [ele_scan_next [[$inst findITerm QN] getNet] 0] load link
+        lappend buffers {*}$link
     }
-    return [list $net $flops]
+    return [list $net $flops $buffers]
+}
+
+# The next flop's scan input on a net, directly or through the buffers that
+# placement repair put on a long scan link; returns the scan input and those
+# buffers, or an empty scan input at the chain's end
+proc ele_scan_next {net depth} {
+    set si [ele_scan_load $net]
+    if {$si ne ""} { return [list $si {}] }
+    if {$depth >= 10} { return [list "" {}] }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} { continue }
+        set output [ele_output $inst]
+        if {$output eq "" || [$output getNet] eq "NULL"} { continue }
+        lassign [ele_scan_next [$output getNet] [expr {$depth + 1}]] si link
+        if {$si ne ""} { return [list $si [concat [list [$inst getName]] $link]] }
+    }
+    return [list "" {}]
+}
+
+# Buffers of the old scan links that drive nothing once the chain is
+# stitched again, removed with their output nets; a buffer that also drives
+# functional loads stays
+proc ele_remove_unloaded_buffers {block names} {
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach name $names {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} { continue }
+            set net [[ele_output $inst] getNet]
+            if {$net ne "NULL"} {
+                if {[llength [$net getBTerms]]} { continue }
+                set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+                if {[llength $loads]} { continue }
+            }
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL" && [llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
+            incr removed
+            set again 1
+        }
+    }
+    return $removed
 }
 
 # Whether a load of the last flop's output leads to the chain's scan_out
@@ -66,7 +115,7 @@ proc ele_leads_to_scan_out {iterm chain} {
 }
 
 proc ele_reorder_chain {block chain} {
-    lassign [ele_chain_flops $block $chain] in_net flops
+    lassign [ele_chain_flops $block $chain] in_net flops link_buffers
     set last_net [[[lindex $flops end] findITerm QN] getNet]
     set out_buffer ""
     foreach iterm [$last_net getITerms] {
@@ -127,5 +176,7 @@ proc ele_reorder_chain {block chain} {
     }
     $out_buffer disconnect
     $out_buffer connect $previous
-    puts "Scan chain $chain: [llength $order] flops, links across clock leaves $before before, $after after"
+    set removed [ele_remove_unloaded_buffers $block $link_buffers]
+    puts "Scan chain $chain: [llength $order] flops, links across clock leaves $before before, $after after,\
+          [llength $link_buffers] buffers on the old links, $removed of them removed"
 }

@@ -29,6 +29,14 @@ proc ele_port_sink_net {bterm} {
     return $net
 }
 
+# The output pin of an instance, or "" when it has none
+proc ele_output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
 # The driver of a net, or "" when it has none
 proc ele_driver {net} {
     foreach iterm [$net getITerms] {
@@ -181,6 +189,50 @@ foreach net [lsort -unique $ties] {
         odb::dbNet_destroy $net
     }
 }
+
+# Buffers that now drive nothing: until the stitching, every flop's SI hung on
+# its chain's scan_in, and the timing-driven global placement buffered those
+# nets of about 560 loads each; once each SI takes the previous flop, those
+# buffer trees have no load left (482 buffers on the placement of commit
+# 17c92fe; 369 buffers without a load were still in run 10's final
+# netlist). A removed buffer can
+# leave the one before it without a load, so the search follows the tree
+# back to its root.
+proc ele_unloaded {net} {
+    if {[llength [$net getBTerms]]} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { return 0 }
+    }
+    return 1
+}
+
+set pending {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} { continue }
+    set output [ele_output_of $inst]
+    if {$output ne "" && [$output getNet] ne "NULL" && [ele_unloaded [$output getNet]]} {
+        lappend pending $inst
+    }
+}
+set removed 0
+while {[llength $pending]} {
+    set inst [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set input ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+    }
+    set output [[ele_output_of $inst] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+    if {$input eq "" || $input eq "NULL" || ![ele_unloaded $input]} { continue }
+    set driver [ele_driver $input]
+    if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        lappend pending [$driver getInst]
+    }
+}
+puts "Scan stitching: $removed buffers that drove only scan inputs removed"
 
 # Then the output port buffers, the scan_out buffers among them, move to
 # their pins

@@ -25,10 +25,16 @@ simulation (`runs/release_run_10.rst`); a second sign-off run on the same
 layout with the closed rows removed and `--record` ends `SIGNOFF OPEN` with
 gatesim the only open check: the final netlist fails two of the bench's
 gate-level runs (`reset_both`, seeds 1 and 2, from every start), which the
-synthesised netlist passes. The cause is not diagnosed yet; it appeared with
-the scan chains reordered by clock leaf, and it stands in `signoff/pending`.
-The three rows that run 7 left (hold in `shift` at FF, clock slew at TT)
-are closed. The RTL is frozen at commit 37b28bf (`runs/README.rst`).
+synthesised netlist passes. The cause is a memory write in the first capture
+cycle after a scan shift, from write enable registers that held shifted
+values; the memories' chip enables are now held off while `test_mode` is
+high (commit 17c92fe, the one RTL change after the freeze, with its reason in
+`runs/release_run_10.rst`). Run 11, a new `make release-check` with that
+change and two scan flow fixes (commit 16065ff), has not finished; until it
+does, the figures below stay run 10's. The three rows that run 7 left (hold
+in `shift` at FF, clock slew at TT)
+are closed. The RTL was frozen at commit 37b28bf and changed once since, at
+17c92fe (`runs/README.rst`).
 
 Figures are from run 10 (commit e524302) and its sign-off run unless the row
 says otherwise.
@@ -45,7 +51,7 @@ says otherwise.
 | Static IR drop | 3% per rail | 1.93% worst, fed at the landing points | sign-off, run 10, e524302 |
 | Power on the workload | estimate | 67.2 mW | sign-off, run 10, e524302 |
 | Equivalence, RTL match | sign-off | pass | sign-off, run 10, e524302 |
-| Gate-level simulation | every run on both netlists | synthesised: pass; final: 2 of 11 runs fail (open) | sign-off, run 10, e524302 |
+| Gate-level simulation | every run on both netlists | synthesised: pass; final: 2 of 11 runs fail (diagnosed and fixed at 17c92fe; run 11 not finished) | sign-off, run 10, e524302 |
 | Bench, coverage, mutants | 90% lines and branches, mutant bars | 100% lines, 99.6% branches; 29 of 30 and 18 of 20 caught | sign-off, run 10, e524302 |
 | Cells | about 50,000 (ceiling 100,000) | 77,606 synthesised, 84,500 placed | sign-off, run 10, e524302 |
 | Outline | 3:2, 54% at the floorplan | die 237.654 x 159.840 um (37,987 um2); 56.3% after routing | sign-off, run 10, e524302 |
@@ -69,8 +75,7 @@ shift hold repair and power grid scripts; the supply landing pattern; hold in
 the scan capture simulation (design review S3); our own checks, each seen to
 fail once on a bad input.
 
-Open (`signoff/pending`): the final netlist's two `reset_both` gate-level
-runs; the clk_core register skew and the unshared clock variation, which miss the stage budget after three attempts; three mutants that survive the bench without changing any
+Open (`signoff/pending`): the clk_core register skew and the unshared clock variation, which miss the stage budget after three attempts; three mutants that survive the bench without changing any
 port, with their reasons.
 
 ## Hand-off views

@@ -32,6 +32,9 @@ export SYNTH_ARGS       = -noabc
 export PRE_FLOORPLAN_TCL   = $(ELE_FLOW)/scripts/core_size.tcl
 export ELE_UTILIZATION     = 0.54
 export ELE_ASPECT_RATIO    = 1.5
+# outline frozen with the RTL: 54% at 3:2 for the netlist of commit 37b28bf
+export ELE_CORE_WIDTH      = 233.334
+export ELE_CORE_HEIGHT     = 155.520
 export POST_FLOORPLAN_TCL  = $(ELE_FLOW)/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(ELE_FLOW)/scripts/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(ELE_FLOW)/scripts/io_pins.tcl

@@ -1,4 +1,5 @@
-# Core outline from the synthesized netlist
+# Core outline: the frozen outline, and the size that the synthesized netlist
+# would give at the planned utilization and aspect ratio
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -50,6 +51,17 @@ for {set pass 0} {$pass < 3} {incr pass} {
 set step 2.16
 set height [expr {$step * round(sqrt($core_area / $aspect) / $step)}]
 set width [expr {$site_width * round($core_area / $height / $site_width)}]
+set sized [format "%.3f x %.3f um" $width $height]
+
+# The outline was frozen with the RTL (ELE_CORE_WIDTH and ELE_CORE_HEIGHT),
+# and a later netlist keeps it: the sizing above is only printed beside it.
+# Run 11's netlist, with the memories' chip enables held off in test mode,
+# sized to one more 0.216 um column and a die of 38,021 um2, over the frozen
+# 37,987 um2.
+if {[info exists ::env(ELE_CORE_WIDTH)] && $::env(ELE_CORE_WIDTH) ne ""} {
+    set width $::env(ELE_CORE_WIDTH)
+    set height $::env(ELE_CORE_HEIGHT)
+}
 set die_width [expr {$width + 2 * $step}]
 set die_height [expr {$height + 2 * $step}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
@@ -57,6 +69,6 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $step $step [expr {$width + $
 
 puts [format "Core size: cells %.0f um2 (%d flops as scan flops), taps %.0f um2, macros %.0f um2" \
     $cell_area $flops [expr {$taps * $tap_area}] $macro_area]
-puts [format "Core size: %.3f x %.3f um at %.1f%% utilization, die %.3f x %.3f um" \
+puts [format "Core size: %.3f x %.3f um at %.1f%% utilization (the netlist alone would give %s), die %.3f x %.3f um" \
     $width $height [expr {100.0 * ($cell_area + $taps * $tap_area + $macro_area) / ($width * $height)}] \
-    $die_width $die_height]
+    $sized $die_width $die_height]

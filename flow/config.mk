@@ -56,6 +56,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ELE_MACRO_LIBS)
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_DETAIL_PLACE_TCL  = $(ELE_FLOW)/scripts/connect_supplies.tcl
+# Repair design holds slews 35% under the limit in its estimate. In run 11
+# three SRAM read data nets, each an INVx1 beside the tile banks driving
+# loads 75 to 90 um east, were estimated at 230 to 266 ps from placement
+# parasitics on the global-routed database and
+# extracted at 324 to 379 ps at SS, against the 320 ps limit (up to 1.47
+# times the estimate).
+export SLEW_MARGIN            = 35
 export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 15
 

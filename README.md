@@ -8,10 +8,10 @@ frame, sampled, projected through a two-coefficient lens model into the
 orientation penalty to its particle's 24-bit score. The block is one flat hard
 macro on ASAP7 at 1.0 GHz with six SRAM macros and two projection lanes.
 
-![Routed layout of release 1.0](runs/layout.png)
+![Routed layout of run 11](runs/layout.png)
 
-The routed block of release 1.0 (run 10), drawn by `make picture` from its
-final database: the six SRAM macros as pale green blocks (tile banks along
+The routed block of run 11, drawn by `make picture` from its final
+database: the six SRAM macros as pale green blocks (tile banks along
 the north edge, pose buffer north-east, segment buffer south-east), the
 standard cells in grey under the signal and clock routing of M2 to M7, each
 layer in its own colour, and the pins on the edges. Supply rails and straps,
@@ -19,64 +19,77 @@ taps, fill and decaps are left out.
 
 ## Status
 
-**Release 1.0 is run 10, `make release-check` at commit e524302, and it is
-not signed off.** Its sign-off run passes every check but gate-level
-simulation (`runs/release_run_10.rst`); a second sign-off run on the same
-layout with the closed rows removed and `--record` ends `SIGNOFF OPEN` with
-gatesim the only open check: the final netlist fails two of the bench's
-gate-level runs (`reset_both`, seeds 1 and 2, from every start), which the
-synthesised netlist passes. The cause is a memory write in the first capture
-cycle after a scan shift, from write enable registers that held shifted
-values; the memories' chip enables are now held off while `test_mode` is
-high (commit 17c92fe, the one RTL change after the freeze, with its reason in
-`runs/release_run_10.rst`). Run 11, a new `make release-check` with that
-change and two scan flow fixes (commit 16065ff), has not finished; until it
-does, the figures below stay run 10's. The three rows that run 7 left (hold
-in `shift` at FF, clock slew at TT)
-are closed. The RTL was frozen at commit 37b28bf and changed once since, at
-17c92fe (`runs/README.rst`).
+**Not signed off.** The latest build is run 11, `make release-check` at
+commit 16065ff (`runs/release_run_11.rst`). Its sign-off run ends
+`SIGNOFF FAIL` with 26 checks passed and three failed:
 
-Figures are from run 10 (commit e524302) and its sign-off run unless the row
+- electrical: 8 pins over the 320 ps slew limit at SS (worst 379 ps), on
+  three SRAM read data nets that repair design judged from estimates 1.47
+  times too low; the flow now repairs slews to 35% under the limit;
+- goals: die area 38,021 um2 against at most 37,987, because the flow
+  resized the core for the changed netlist; the flow now keeps the frozen
+  outline;
+- record: setup slack and wire length moved by more than 2% (both better);
+  renewed by a second sign-off run on the same layout with `--record`.
+
+Both fixes are committed and have not been through the flow yet; a new
+`make release-check` is the next step. Gate-level simulation now passes on
+both netlists: run 10's two failing runs came from a memory write in the
+first capture cycle after a scan shift, and the memories' chip enables are
+now held off while `test_mode` is high (commit 17c92fe, the one RTL change
+after the freeze at 37b28bf, with its reason in `runs/release_run_10.rst`).
+Our clock figures miss in run 11: insertion delay 360.9 ps against 350 ps
+(run 10 met it at 337.9 ps) and the register skew and unshared variation
+against the stage budget, all from the ungated register tree. Release 1.0
+remains run 10 (commit e524302), whose views the integration notes
+describe.
+
+Figures are from run 11 (commit 16065ff) and its sign-off run unless the row
 says otherwise.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Sustained scoring rate (`FIGURE samples_per_cycle`, workload run) | at least 1.6 samples a cycle | 1.95 | sign-off goals, run 10, e524302 |
-| clk_core setup at SS, func | 0 or more | +19.9 ps (FF +184.9, TT +127.8) | sign-off, run 10, e524302 |
-| Setup at SS, shift | 0 or more | +288.4 ps | sign-off, run 10, e524302 |
-| Hold, every mode and corner | 0 or more | +3.1 ps worst (shift, FF); func +6.1 ps at FF | sign-off, run 10, e524302 |
-| Clock slew | sign-off limit | 31.0 ps worst | sign-off, run 10, e524302 |
-| Port budgets, constraints, crossings | sign-off | pass (port skew 25.7 ps) | sign-off, run 10, e524302 |
-| DRC, LVS, routing | sign-off | pass, 0 router violations (antenna: no rules in the kit) | sign-off, run 10, e524302 |
-| Static IR drop | 3% per rail | 1.93% worst, fed at the landing points | sign-off, run 10, e524302 |
-| Power on the workload | estimate | 67.2 mW | sign-off, run 10, e524302 |
-| Equivalence, RTL match | sign-off | pass | sign-off, run 10, e524302 |
-| Gate-level simulation | every run on both netlists | synthesised: pass; final: 2 of 11 runs fail (diagnosed and fixed at 17c92fe; run 11 not finished) | sign-off, run 10, e524302 |
-| Bench, coverage, mutants | 90% lines and branches, mutant bars | 100% lines, 99.6% branches; 29 of 30 and 18 of 20 caught | sign-off, run 10, e524302 |
-| Cells | about 50,000 (ceiling 100,000) | 77,606 synthesised, 84,500 placed | sign-off, run 10, e524302 |
-| Outline | 3:2, 54% at the floorplan | die 237.654 x 159.840 um (37,987 um2); 56.3% after routing | sign-off, run 10, e524302 |
-| Hold buffers at the tree stage | by class | 4,989: 1,625 scan links, 2,716 functional, 648 ports (run 7: 12,143) | `scripts/clock_tree_report.tcl`, run 10, e524302 |
-| SLVT share | at most 32% of cells | 3.85% | `scripts/figures.py`, run 10, e524302 |
-| clk_core insertion delay | 350 ps at SS | 337.9 ps (SRAMs 289.0 to 318.8); FF 214.8 ps | `scripts/figures.py`, run 10, e524302 |
-| clk_core skew between registers, no derates | 25 ps (stage budget) | 40.8 ps at SS, 29.4 ps at FF (open; run 7: 104.5 and 68.6) | `scripts/figures.py`, run 10, e524302 |
-| clk_core clock variation the tree does not share | 15 ps (stage budget) | 28.0 ps at SS, 17.3 ps at FF (open) | `scripts/figures.py`, run 10, e524302 |
-| Stall nets, flat timing | figure | +35 ps at SS (+482 at FF), 6,712 flops reached | `runs/stall_broadcast.txt`, run 10, e524302 |
-| Broadcast nets (start point, step, lens and intrinsic constants), flat timing | figure | +105 ps at SS (+499 at FF), 538 flops reached | `runs/stall_broadcast.txt`, run 10, e524302 |
-| Scan shift, all sixteen chains | pass | pass, 8,507 scan flops | `scripts/scan_shift.py`, run 10, e524302 |
-| Scan capture with stall and enable faults | faults detected | pass | `scripts/scan_capture.py`, run 10, e524302 |
-| No unknown control output after reset | pass | pass on RTL, synthesised and final netlists | `scripts/reset_xsim.py`, run 10, e524302 |
-| Hand-off views against the database and flat timing | pass | `VIEWS CHECK PASS`, 693 items; timing models within 0.4 ps of flat timing at every output (run 7: 14.3 ps) | `make check-views`, run 10, e524302 |
+| Sustained scoring rate (`FIGURE samples_per_cycle`, workload run) | at least 1.6 samples a cycle | 1.95 | sign-off goals, run 11, 16065ff |
+| clk_core setup at SS, func | 0 or more | +51.0 ps (FF +197.3, TT +147.6) | sign-off, run 11, 16065ff |
+| Setup at SS, shift | 0 or more | +233.0 ps | sign-off, run 11, 16065ff |
+| Hold, every mode and corner | 0 or more | +1.3 ps worst (shift, FF); func +1.5 ps at FF | sign-off, run 11, 16065ff |
+| Clock slew | sign-off limit | 33.1 ps worst | sign-off, run 11, 16065ff |
+| Signal slew, capacitance | Liberty and SDC limits | slew: 8 pins over at SS, worst 379 ps against 320 (open); capacitance: pass | sign-off, run 11, 16065ff |
+| Port budgets, constraints, crossings | sign-off | pass (port skew 19.7 ps) | sign-off, run 11, 16065ff |
+| DRC, LVS, routing | sign-off | pass, 0 router violations (antenna: no rules in the kit) | sign-off, run 11, 16065ff |
+| Static IR drop | 3% per rail | 1.94% worst, fed at the landing points | sign-off, run 11, 16065ff |
+| Power on the workload | estimate | 67.2 mW | sign-off, run 11, 16065ff |
+| Equivalence, RTL match | sign-off | pass | sign-off, run 11, 16065ff |
+| Gate-level simulation | every run on both netlists | pass, 22 of 22 | sign-off, run 11, 16065ff |
+| Bench, coverage, mutants | 90% lines and branches, mutant bars | 100% lines, 99.6% branches; 29 of 30 and 18 of 20 caught | sign-off, run 11, 16065ff |
+| Cells | about 50,000 (ceiling 100,000) | 77,753 synthesised, 83,763 placed | sign-off, run 11, 16065ff |
+| Outline | 3:2, 54% at the floorplan, die at most 37,987 um2 | die 237.870 x 159.840 um, 38,021 um2 (open; the frozen 237.654 x 159.840 um is now fixed in the flow); 56.0% after routing | sign-off, run 11, 16065ff |
+| Hold buffers at the tree stage | by class | 5,004: 1,656 scan links, 2,715 functional, 633 ports (run 7: 12,143) | `scripts/clock_tree_report.tcl`, run 11, 16065ff |
+| SLVT share | at most 32% of cells | 6.64% | `scripts/figures.py`, run 11, 16065ff |
+| clk_core insertion delay | 350 ps at SS | 360.9 ps (open; run 10: 337.9 ps) | `scripts/figures.py`, run 11, 16065ff |
+| clk_core skew between registers, no derates | 25 ps (stage budget) | 61.0 ps at SS, 27.1 ps at FF (open; run 10: 40.8 and 29.4) | `scripts/figures.py`, run 11, 16065ff |
+| clk_core clock variation the tree does not share | 15 ps (stage budget) | 31.2 ps at SS, 19.0 ps at FF (open) | `scripts/figures.py`, run 11, 16065ff |
+| Stall nets, flat timing | figure | +51 ps at SS (+482 at FF), 6,712 flops reached | `runs/stall_broadcast.txt`, run 11, 16065ff |
+| Broadcast nets (start point, step, lens and intrinsic constants), flat timing | figure | +146 ps at SS, 538 flops reached | `runs/stall_broadcast.txt`, run 11, 16065ff |
+| Scan shift, all sixteen chains | pass | pass, 8,507 scan flops | `scripts/scan_shift.py`, run 11, 16065ff |
+| Scan capture with stall and enable faults | faults detected | pass | `scripts/scan_capture.py`, run 11, 16065ff |
+| No unknown control output after reset | pass | pass on RTL, synthesised and final netlists | `scripts/reset_xsim.py`, run 11, 16065ff |
+| Hand-off views against the database and flat timing | pass | `VIEWS CHECK PASS`; timing models within 0.80 ps of flat timing | `make check-views`, run 11, 16065ff |
 
 Closed: specification, interface and integration notes; reference model and
-cases; the RTL, frozen; the testbench; constraints for both modes; the flow
-to GDS with our own scan stitching and reordering, clock tree balancing,
-shift hold repair and power grid scripts; the supply landing pattern; hold in
-`shift`, clock slew, the hold buffer count; the view writers and their check;
-the scan capture simulation (design review S3); our own checks, each seen to
-fail once on a bad input.
+cases; the RTL (frozen at 37b28bf, one change since at 17c92fe); the
+testbench; constraints for both modes; the flow to GDS with our own scan
+stitching and reordering, clock tree balancing, shift hold repair and power
+grid scripts; the supply landing pattern; hold in `shift`, clock slew, the
+hold buffer count; gate-level simulation of the final netlist; the view
+writers and their check; the scan capture simulation (design review S3); our
+own checks, each seen to fail once on a bad input.
 
-Open (`signoff/pending`): the clk_core register skew and the unshared clock variation, which miss the stage budget after three attempts; three mutants that survive the bench without changing any
-port, with their reasons.
+Open (`signoff/pending`): slew at SS on eight pins and the die area, each
+with a fix committed and not yet run; the clk_core insertion delay, register
+skew and unshared clock variation, from the ungated register tree; three
+mutants that survive the bench without changing any port, with their
+reasons.
 
 ## Hand-off views
 

@@ -130,6 +130,17 @@ clock tree. Overflow, DRC and routed figures follow from global routing on.
      - 84,500 *
      - 11,698
      - ``release_run_10.rst``
+   * - 11
+     - 16065ff
+     - clean checkout to GDS and sign-off (``make release-check``); a first start at 17c92fe stopped in the tree stage
+     - +51.0 (func), +233.0 (shift)
+     - 0
+     - +1.3 (shift, FF)
+     - 0
+     - 0
+     - 83,763 *
+     - 11,621
+     - ``release_run_11.rst``
 
 Figures marked * count every cell on a row, taps included, as the early
 sign-off run or the detailed placer reported them.
@@ -147,7 +158,10 @@ Run 7 is the first build of the whole level from a clean checkout. Runs 8
 and 9 tried the new clock tree stage (balancing, SRAM taps by latency, scan
 chains reordered by clock leaf, hold repair in ``shift``); both reached
 global routing, and neither finished. Run 10 is the release run of 1.0;
-it passes sign-off but for two gate-level runs of the final netlist.
+it passes sign-off but for two gate-level runs of the final netlist. Run 11
+carries the fix for those (the memories held off in test mode) and two scan
+flow fixes; it passes gate-level simulation and fails sign-off on slew at
+SS on eight pins, the die area and the record.
 
 RTL freeze
 ----------
@@ -165,9 +179,9 @@ that 54% starting utilisation gives for the frozen netlist (3:2, scan flops
 and taps counted) is a core of 233.334 x 155.520 um in a die of
 237.654 x 159.840 um, 37,987 um2.
 
-``signoff.csv`` holds the main figures of run 10's second sign-off run, as
+``signoff.csv`` holds the main figures of run 11's second sign-off run, as
 ``signoff run signoff/ele.toml --record`` wrote them; the ``record`` check
 compares later runs with it. ``block_figures.txt`` and
-``stall_broadcast.txt`` are written by ``scripts/figures.py`` from run 10's
-layout and parasitics, and ``layout.png`` is ``make picture`` on run 10's
+``stall_broadcast.txt`` are written by ``scripts/figures.py`` from run 11's
+layout and parasitics, and ``layout.png`` is ``make picture`` on run 11's
 final database.

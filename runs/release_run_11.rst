@@ -96,8 +96,10 @@ Three classes are new:
   through the flow.
 - **Record**: setup slack +51.0 ps against run 10's +19.9 ps, and wire
   length 404,014 um against 420,703 um (-4.0%). Both moved the right way;
-  a second sign-off run on the same layout with ``--record`` renewed
-  ``runs/signoff.csv`` (below).
+  a second sign-off run on the same layout, with the slew and die area
+  items in ``signoff/pending`` and ``--record``, renewed
+  ``runs/signoff.csv`` and ended ``SIGNOFF OPEN ele (not signed off): 26
+  passed; open: electrical, goals``.
 
 The tree stage built a later tree than run 10's: the builder's own tree
 reached 99% of the registers by 384.2 ps (run 10: 349.8 ps), and balancing

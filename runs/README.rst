@@ -141,6 +141,17 @@ clock tree. Overflow, DRC and routed figures follow from global routing on.
      - 83,763 *
      - 11,621
      - ``release_run_11.rst``
+   * - 12
+     - 733e435
+     - global routing (working checkout, 8 threads), to check the slew margin and the frozen outline
+     - 0 violating endpoints after repair (-19.2 before)
+     - 0
+     - +15.0 (shift, after its repair), +14.8 (func)
+     - 0
+     - n/a
+     - not recorded
+     - not recorded
+     - ``release_run_11.rst``
 
 Figures marked * count every cell on a row, taps included, as the early
 sign-off run or the detailed placer reported them.

@@ -188,5 +188,37 @@ between the timing models and flat timing is 0.80 ps at SS and 0.75 ps at
 FF, against 5 ps. ``layout.png`` is ``make picture`` on this run's final
 database.
 
-Not run here: the two fixes above through the flow, and the CI command on
+Check of the fixes to global routing (run 12)
+---------------------------------------------
+
+Run 12 is the flow of commit 733e435, the two fixes in, to global routing
+in the working checkout's build folder on eight threads (``make grt``):
+
+.. code-block:: text
+
+   core_size        Core size: 233.334 x 155.520 um at 54.0% utilization (the netlist alone
+                    would give 233.550 x 155.520 um), die 237.654 x 159.840 um
+   3_3_place_gp     Scan stitching: 487 buffers that drove only scan inputs removed
+   3_4_resized      repair_design -verbose -slew_margin 35: Found 126 slew violations,
+                    Inserted 277 buffers in 107 nets
+   4_1_cts.log      Clock clk_core built: 8381 sinks, arrival 276.2 to 358.9 ps, 99% 347.4
+                    Clock clk_core balanced: 8387 sinks, arrival 321.2 to 351.6 ps, 1% 326.5, 99% 348.7
+                    [INFO RSZ-0032] Inserted 4433 hold buffers. worst slack max 20.8 / min 14.8
+   4_2_shift_hold   worst slack min -16.1, Inserted 9 hold buffers, worst slack min 15.0
+   5_1_grt.log      0 overflow, Total wirelength: 529119 um
+                    repair_design -slew_margin 35: 161 slew violations, 290 buffers in 158 nets
+                    setup -19.2 ps before repair, 0 violating endpoints after;
+                    [INFO RSZ-0032] Inserted 539 hold buffers.
+
+The die is the frozen outline again. The three read data nets of run 11's
+slew miss (same cell names, the synthesised netlist being the same) now
+read 21 to 107 ps with placement parasitics on the global-routed database,
+against 230 to 266 ps in run 11. The tree came out as in run 10 (99% of the
+registers by 348.7 ps after balancing, against 384.1 ps in run 11): the
+later tree of run 11 followed from its placement, not from a change of the
+tree scripts. Run 12 was not routed in detail and has no sign-off run; the
+slew and die area rows stay in ``signoff/pending`` until a full run shows
+them closed.
+
+Not run here: the two fixes above through detailed routing and sign-off, and the CI command on
 this run's commit (it ran apart, from a clean clone; see the run table).

@@ -32,8 +32,11 @@ commit 16065ff (`runs/release_run_11.rst`). Its sign-off run ends
 - record: setup slack and wire length moved by more than 2% (both better);
   renewed by a second sign-off run on the same layout with `--record`.
 
-Both fixes are committed and have not been through the flow yet; a new
-`make release-check` is the next step. Gate-level simulation now passes on
+Both fixes are committed and were checked to global routing in run 12
+(commit 733e435): the die is the frozen outline again, the three nets read
+21 to 107 ps in the estimate, and the tree balanced to 348.7 ps, as in run
+10. They have not been routed or signed off yet; a new `make release-check`
+is the next step. Gate-level simulation now passes on
 both netlists: run 10's two failing runs came from a memory write in the
 first capture cycle after a scan shift, and the memories' chip enables are
 now held off while `test_mode` is high (commit 17c92fe, the one RTL change

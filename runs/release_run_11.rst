@@ -220,5 +220,9 @@ tree scripts. Run 12 was not routed in detail and has no sign-off run; the
 slew and die area rows stay in ``signoff/pending`` until a full run shows
 them closed.
 
-Not run here: the two fixes above through detailed routing and sign-off, and the CI command on
-this run's commit (it ran apart, from a clean clone; see the run table).
+The CI command ran apart from the run, from a clean clone of commit 733e435
+with an empty HOME, and passed (47 minutes, beside run 11's second sign-off
+run and run 12; 13 minutes on an idle machine at an earlier commit).
+
+Not run here: the two fixes above through detailed routing and sign-off.
+

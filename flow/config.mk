@@ -68,6 +68,8 @@ export HOLD_SLACK_MARGIN      = 15
 
 # Scan chains stitched by location once the cells have their places
 export POST_GLOBAL_PLACE_TCL = $(ELE_FLOW)/scripts/scan_stitch.tcl
+# repair design of the test_mode cone, which the constraints hold constant
+export POST_RESIZE_TCL       = $(ELE_FLOW)/scripts/test_mode_repair.tcl
 
 # Clock trees: M5 wire estimate, SRAM clock pins on the register tree, and
 # timing repair only after the port budgets are read against the tree

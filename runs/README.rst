@@ -152,6 +152,17 @@ clock tree. Overflow, DRC and routed figures follow from global routing on.
      - not recorded
      - not recorded
      - ``release_run_11.rst``
+   * - 13
+     - 78fc492
+     - clean checkout to GDS and sign-off (``make release-check``), the flow of 733e435
+     - +47.4 (func), +253.0 (shift)
+     - 0
+     - +1.9 (shift, FF)
+     - 0
+     - 0
+     - 84,029
+     - 11,709
+     - ``release_run_13.rst``
 
 Figures marked * count every cell on a row, taps included, as the early
 sign-off run or the detailed placer reported them.
@@ -172,7 +183,12 @@ global routing, and neither finished. Run 10 is the release run of 1.0;
 it passes sign-off but for two gate-level runs of the final netlist. Run 11
 carries the fix for those (the memories held off in test mode) and two scan
 flow fixes; it passes gate-level simulation and fails sign-off on slew at
-SS on eight pins, the die area and the record.
+SS on eight pins, the die area and the record. Run 12 checked the slew margin and the
+frozen outline to global routing. Run 13 carries both through sign-off: the
+die area and run 11's slew nets are closed, and sign-off fails only on slew
+at SS on seven pins of one new net, the inverted ``test_mode`` at the six
+memories, which repair design skipped because the constraints hold
+``test_mode`` constant (fixed in commit a7cb5de).
 
 RTL freeze
 ----------
@@ -192,7 +208,7 @@ and taps counted) is a core of 233.334 x 155.520 um in a die of
 
 ``signoff.csv`` holds the main figures of run 11's second sign-off run, as
 ``signoff run signoff/ele.toml --record`` wrote them; the ``record`` check
-compares later runs with it. ``block_figures.txt`` and
-``stall_broadcast.txt`` are written by ``scripts/figures.py`` from run 11's
-layout and parasitics, and ``layout.png`` is ``make picture`` on run 11's
+compares later runs with it, and run 13 passed it. ``block_figures.txt`` and
+``stall_broadcast.txt`` are written by ``scripts/figures.py`` from run 13's
+layout and parasitics, and ``layout.png`` is ``make picture`` on run 13's
 final database.

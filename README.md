@@ -8,9 +8,9 @@ frame, sampled, projected through a two-coefficient lens model into the
 orientation penalty to its particle's 24-bit score. The block is one flat hard
 macro on ASAP7 at 1.0 GHz with six SRAM macros and two projection lanes.
 
-![Routed layout of run 11](runs/layout.png)
+![Routed layout of run 13](runs/layout.png)
 
-The routed block of run 11, drawn by `make picture` from its final
+The routed block of run 13, drawn by `make picture` from its final
 database: the six SRAM macros as pale green blocks (tile banks along
 the north edge, pose buffer north-east, segment buffer south-east), the
 standard cells in grey under the signal and clock routing of M2 to M7, each
@@ -19,80 +19,74 @@ taps, fill and decaps are left out.
 
 ## Status
 
-**Not signed off.** The latest build is run 11, `make release-check` at
-commit 16065ff (`runs/release_run_11.rst`). Its sign-off run ends
-`SIGNOFF FAIL` with 26 checks passed and three failed:
+**Not signed off.** The latest full build is run 13, `make release-check`
+at commit 78fc492 (`runs/release_run_13.rst`). Its sign-off run ends
+`SIGNOFF FAIL` with 28 checks passed and one failed:
 
-- electrical: 8 pins over the 320 ps slew limit at SS (worst 379 ps), on
-  three SRAM read data nets that repair design judged from estimates 1.47
-  times too low; the flow now repairs slews to 35% under the limit;
-- goals: die area 38,021 um2 against at most 37,987, because the flow
-  resized the core for the changed netlist; the flow now keeps the frozen
-  outline;
-- record: setup slack and wire length moved by more than 2% (both better);
-  renewed by a second sign-off run on the same layout with `--record`.
+- electrical: 7 pins over the 320 ps slew limit at SS (worst 449 ps), all on
+  one net, the inverted `test_mode` that gates the six memories' chip
+  enables. Repair design skips nets that the constraints hold constant, and
+  both modes hold `test_mode` by case analysis. Commit a7cb5de repairs the
+  `test_mode` cone once more after placement repair with the case analysis
+  lifted; on run 12's placement that left the net at 90 ps. It has not been
+  through sign-off yet: run 14 (`make release-check` at a7cb5de) is the check.
 
-Both fixes are committed and were checked to global routing in run 12
-(commit 733e435): the die is the frozen outline again, the three nets read
-21 to 107 ps in the estimate, and the tree balanced to 348.7 ps, as in run
-10. They have not been routed or signed off yet; a new `make release-check`
-is the next step. Gate-level simulation now passes on
-both netlists: run 10's two failing runs came from a memory write in the
-first capture cycle after a scan shift, and the memories' chip enables are
-now held off while `test_mode` is high (commit 17c92fe, the one RTL change
-after the freeze at 37b28bf, with its reason in `runs/release_run_10.rst`).
-Our clock figures miss in run 11: insertion delay 360.9 ps against 350 ps
-(run 10 met it at 337.9 ps) and the register skew and unshared variation
-against the stage budget, all from the ungated register tree. Release 1.0
-remains run 10 (commit e524302), whose views the integration notes
-describe.
+Run 13 closes run 11's other misses: the die is the frozen outline again
+(37,987 um2), run 11's three slew nets are gone, the record check passes
+against run 11's figures, and gate-level simulation passes 22 of 22 runs.
+Our own checks pass (scan shift, scan capture, reset simulation on three
+netlists, views); of our clock figures the insertion delay is met again
+(326.4 ps) and the register skew at FF (18.2 ps), while the skew at SS
+(34.6 ps) and the unshared clock variation (28.1 and 17.2 ps) still miss the
+stage budget, from the ungated register tree. Release 1.0 remains run 10
+(commit e524302), whose views the integration notes describe.
 
-Figures are from run 11 (commit 16065ff) and its sign-off run unless the row
+Figures are from run 13 (commit 78fc492) and its sign-off run unless the row
 says otherwise.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Sustained scoring rate (`FIGURE samples_per_cycle`, workload run) | at least 1.6 samples a cycle | 1.95 | sign-off goals, run 11, 16065ff |
-| clk_core setup at SS, func | 0 or more | +51.0 ps (FF +197.3, TT +147.6) | sign-off, run 11, 16065ff |
-| Setup at SS, shift | 0 or more | +233.0 ps | sign-off, run 11, 16065ff |
-| Hold, every mode and corner | 0 or more | +1.3 ps worst (shift, FF); func +1.5 ps at FF | sign-off, run 11, 16065ff |
-| Clock slew | sign-off limit | 33.1 ps worst | sign-off, run 11, 16065ff |
-| Signal slew, capacitance | Liberty and SDC limits | slew: 8 pins over at SS, worst 379 ps against 320 (open); capacitance: pass | sign-off, run 11, 16065ff |
-| Port budgets, constraints, crossings | sign-off | pass (port skew 19.7 ps) | sign-off, run 11, 16065ff |
-| DRC, LVS, routing | sign-off | pass, 0 router violations (antenna: no rules in the kit) | sign-off, run 11, 16065ff |
-| Static IR drop | 3% per rail | 1.94% worst, fed at the landing points | sign-off, run 11, 16065ff |
-| Power on the workload | estimate | 67.2 mW | sign-off, run 11, 16065ff |
-| Equivalence, RTL match | sign-off | pass | sign-off, run 11, 16065ff |
-| Gate-level simulation | every run on both netlists | pass, 22 of 22 | sign-off, run 11, 16065ff |
-| Bench, coverage, mutants | 90% lines and branches, mutant bars | 100% lines, 99.6% branches; 29 of 30 and 18 of 20 caught | sign-off, run 11, 16065ff |
-| Cells | about 50,000 (ceiling 100,000) | 77,753 synthesised, 83,763 placed | sign-off, run 11, 16065ff |
-| Outline | 3:2, 54% at the floorplan, die at most 37,987 um2 | die 237.870 x 159.840 um, 38,021 um2 (open; the frozen 237.654 x 159.840 um is now fixed in the flow); 56.0% after routing | sign-off, run 11, 16065ff |
-| Hold buffers at the tree stage | by class | 5,004: 1,656 scan links, 2,715 functional, 633 ports (run 7: 12,143) | `scripts/clock_tree_report.tcl`, run 11, 16065ff |
-| SLVT share | at most 32% of cells | 6.64% | `scripts/figures.py`, run 11, 16065ff |
-| clk_core insertion delay | 350 ps at SS | 360.9 ps (open; run 10: 337.9 ps) | `scripts/figures.py`, run 11, 16065ff |
-| clk_core skew between registers, no derates | 25 ps (stage budget) | 61.0 ps at SS, 27.1 ps at FF (open; run 10: 40.8 and 29.4) | `scripts/figures.py`, run 11, 16065ff |
-| clk_core clock variation the tree does not share | 15 ps (stage budget) | 31.2 ps at SS, 19.0 ps at FF (open) | `scripts/figures.py`, run 11, 16065ff |
-| Stall nets, flat timing | figure | +51 ps at SS (+482 at FF), 6,712 flops reached | `runs/stall_broadcast.txt`, run 11, 16065ff |
-| Broadcast nets (start point, step, lens and intrinsic constants), flat timing | figure | +146 ps at SS, 538 flops reached | `runs/stall_broadcast.txt`, run 11, 16065ff |
-| Scan shift, all sixteen chains | pass | pass, 8,507 scan flops | `scripts/scan_shift.py`, run 11, 16065ff |
-| Scan capture with stall and enable faults | faults detected | pass | `scripts/scan_capture.py`, run 11, 16065ff |
-| No unknown control output after reset | pass | pass on RTL, synthesised and final netlists | `scripts/reset_xsim.py`, run 11, 16065ff |
-| Hand-off views against the database and flat timing | pass | `VIEWS CHECK PASS`; timing models within 0.80 ps of flat timing | `make check-views`, run 11, 16065ff |
+| Sustained scoring rate (`FIGURE samples_per_cycle`, workload run) | at least 1.6 samples a cycle | 1.95 | sign-off goals, run 13, 78fc492 |
+| clk_core setup at SS, func | 0 or more | +47.4 ps (FF +199.7, TT +151.4) | sign-off, run 13, 78fc492 |
+| Setup at SS, shift | 0 or more | +253.0 ps | sign-off, run 13, 78fc492 |
+| Hold, every mode and corner | 0 or more | +1.9 ps worst (shift, FF); func +8.8 ps at FF | sign-off, run 13, 78fc492 |
+| Clock slew | sign-off limit | 29.2 ps worst | sign-off, run 13, 78fc492 |
+| Signal slew, capacitance | Liberty and SDC limits | slew: 7 pins over at SS on one net, worst 449 ps against 320 (open, fix in a7cb5de); capacitance: pass | sign-off, run 13, 78fc492 |
+| Port budgets, constraints, crossings | sign-off | pass (port skew 18.5 ps) | sign-off, run 13, 78fc492 |
+| DRC, LVS, routing | sign-off | pass, 0 router violations (antenna: no rules in the kit) | sign-off, run 13, 78fc492 |
+| Static IR drop | 3% per rail | 1.92% worst, fed at the landing points | sign-off, run 13, 78fc492 |
+| Power on the workload | estimate | 67.3 mW | sign-off, run 13, 78fc492 |
+| Equivalence, RTL match | sign-off | pass | sign-off, run 13, 78fc492 |
+| Gate-level simulation | every run on both netlists | pass, 22 of 22 | sign-off, run 13, 78fc492 |
+| Bench, coverage, mutants | 90% lines and branches, mutant bars | 100% lines, 99.6% branches; 29 of 30 and 18 of 20 caught | sign-off, run 13, 78fc492 |
+| Cells | about 50,000 (ceiling 100,000) | 77,753 synthesised, 84,029 placed | sign-off, run 13, 78fc492 |
+| Outline | 3:2, 54% at the floorplan, die at most 37,987 um2 | die 237.654 x 159.840 um, 37,987 um2; 56.3% after routing | sign-off, run 13, 78fc492 |
+| Hold buffers at the tree stage | by class | 4,442: 1,566 scan links, 2,312 functional, 564 ports (run 7: 12,143) | `scripts/clock_tree_report.tcl`, run 13, 78fc492 |
+| SLVT share | at most 32% of cells | 6.65% | `scripts/figures.py`, run 13, 78fc492 |
+| clk_core insertion delay | 350 ps at SS | 326.4 ps | `scripts/figures.py`, run 13, 78fc492 |
+| clk_core skew between registers, no derates | 25 ps (stage budget) | 34.6 ps at SS (open), 18.2 ps at FF | `scripts/figures.py`, run 13, 78fc492 |
+| clk_core clock variation the tree does not share | 15 ps (stage budget) | 28.1 ps at SS, 17.2 ps at FF (open) | `scripts/figures.py`, run 13, 78fc492 |
+| Stall nets, flat timing | figure | +55 ps at SS (+500 at FF), 6,712 flops reached | `runs/stall_broadcast.txt`, run 13, 78fc492 |
+| Broadcast nets (start point, step, lens and intrinsic constants), flat timing | figure | +138 ps at SS, 538 flops reached | `runs/stall_broadcast.txt`, run 13, 78fc492 |
+| Scan shift, all sixteen chains | pass | pass, 8,507 scan flops | `scripts/scan_shift.py`, run 13, 78fc492 |
+| Scan capture with stall and enable faults | faults detected | pass | `scripts/scan_capture.py`, run 13, 78fc492 |
+| No unknown control output after reset | pass | pass on RTL, synthesised and final netlists | `scripts/reset_xsim.py`, run 13, 78fc492 |
+| Hand-off views against the database and flat timing | pass | `VIEWS CHECK PASS`; timing models within 0.52 ps of flat timing | `make check-views`, run 13, 78fc492 |
 
 Closed: specification, interface and integration notes; reference model and
 cases; the RTL (frozen at 37b28bf, one change since at 17c92fe); the
 testbench; constraints for both modes; the flow to GDS with our own scan
 stitching and reordering, clock tree balancing, shift hold repair and power
 grid scripts; the supply landing pattern; hold in `shift`, clock slew, the
-hold buffer count; gate-level simulation of the final netlist; the view
+hold buffer count, the frozen outline, the clock insertion delay; gate-level simulation of the final netlist; the view
 writers and their check; the scan capture simulation (design review S3); our
 own checks, each seen to fail once on a bad input.
 
-Open (`signoff/pending`): slew at SS on eight pins and the die area, each
-with a fix committed and not yet run; the clk_core insertion delay, register
-skew and unshared clock variation, from the ungated register tree; three
-mutants that survive the bench without changing any port, with their
-reasons.
+Open (`signoff/pending`): slew at SS on seven pins of the `test_mode` net,
+with a fix committed and not yet through sign-off; the clk_core register skew
+at SS and the unshared clock variation, from the ungated register tree, after
+three attempts; three mutants that survive the bench without changing any
+port, with their reasons.
 
 ## Hand-off views
 
@@ -153,7 +147,7 @@ insertion delay and skew, and the stall and broadcast nets' slack from flat
 timing, written to `runs/block_figures.txt` and `runs/stall_broadcast.txt`).
 Every step runs even after one fails, and the target fails if any did. `make
 release-check` does the same in a clean clone beside this checkout, with its
-build folder under `/var/cache`; it takes about three hours on eight threads. Other targets: `make synth`,
+build folder under `/var/cache`; it took 3 hours 20 minutes on twelve threads in run 13, views included. Other targets: `make synth`,
 `floorplan`, `place`, `cts` (the tree stage, then hold repair in `shift`),
 `grt`, `route`, `cases` (regenerates `tests/cases/`), `picture`. The build
 folder is `build/`.

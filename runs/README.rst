@@ -163,6 +163,17 @@ clock tree. Overflow, DRC and routed figures follow from global routing on.
      - 84,029
      - 11,709
      - ``release_run_13.rst``
+   * - 14
+     - a7cb5de
+     - clean checkout (``make release-check``) with the test_mode repair; stopped in detailed routing
+     - 0 violating endpoints after GRT repair (-2.8 before)
+     - 0
+     - +15.0 (shift, after its repair), +14.1 (func)
+     - 0
+     - n/a
+     - not recorded
+     - not recorded
+     - ``release_run_13.rst``
 
 Figures marked * count every cell on a row, taps included, as the early
 sign-off run or the detailed placer reported them.
@@ -188,7 +199,9 @@ frozen outline to global routing. Run 13 carries both through sign-off: the
 die area and run 11's slew nets are closed, and sign-off fails only on slew
 at SS on seven pins of one new net, the inverted ``test_mode`` at the six
 memories, which repair design skipped because the constraints hold
-``test_mode`` constant (fixed in commit a7cb5de).
+``test_mode`` constant (fixed in commit a7cb5de). Run 14 carries that fix; it
+reached detailed routing and was stopped there, without a result past
+global routing.
 
 RTL freeze
 ----------

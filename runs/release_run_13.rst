@@ -159,4 +159,40 @@ items); the largest difference between the timing models and flat timing
 is 0.52 ps at SS and at FF. ``layout.png`` is ``make picture`` on this run's final
 database.
 
-Not run here: the test_mode repair through the flow (run 14).
+Run 14: the test_mode repair, to detailed routing
+-------------------------------------------------
+
+Run 14 is ``make release-check`` at commit a7cb5de on twelve threads, with
+a CI dry run of commit 7c8cce6 beside it during placement and the tree
+stage. It was stopped in detailed routing, in the router's fourth iteration,
+before any result past global routing:
+
+.. code-block:: text
+
+   core_size        die 237.654 x 159.840 um
+   3_4_resized      test_mode cone: repair design with the case analysis lifted
+                    [INFO RSZ-0034] Found 2 slew violations.
+                    [INFO RSZ-0039] Resized 1 instances.
+                    [INFO RSZ-0038] Inserted 3 buffers in 2 nets.
+   4_1_cts.log      Clock clk_core built: 8381 sinks, arrival 275.0 to 359.4 ps, 1% 278.7, 99% 347.1
+                    Clock clk_core balanced: 8387 sinks, arrival 319.0 to 353.4 ps, 1% 324.4, 99% 348.9
+                    [INFO RSZ-0032] Inserted 4570 hold buffers.
+                    worst slack max 12.7 / worst slack min 14.1
+   4_2_shift_hold   worst slack min -15.9, [INFO RSZ-0032] Inserted 8 hold buffers, worst slack min 15.0
+   5_1_grt.log      0 overflow, [INFO GRT-0018] Total wirelength: 529139 um
+                    [INFO RSZ-0034] Found 152 slew violations.
+                    setup -2.8 ps before repair at u_sequencer.u_gate_endpoint.u_gate/ENA,
+                    0 violating endpoints after (2 cells resized);
+                    [INFO RSZ-0032] Inserted 164 hold buffers.
+   5_2_route.log    [INFO DRT-0199]   Number of violations = 17032.  (iteration 0)
+                    [INFO DRT-0199]   Number of violations = 1631.   (iteration 1)
+                    [INFO DRT-0199]   Number of violations = 843.    (iteration 2)
+
+The repair found the same two nets as on run 12's placement. The three new
+buffers moved the placement a little, so the rest of the run differs from
+run 13 (functional slack after the tree +12.7 ps against +20.8 ps). Whether
+the ``test_mode`` net meets the slew limit after extraction, and the rest of
+sign-off, are not known from this run.
+
+Not run here: run 14 past the first iterations of detailed routing, its
+sign-off run, own checks and views.

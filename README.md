@@ -29,7 +29,11 @@ at commit 78fc492 (`runs/release_run_13.rst`). Its sign-off run ends
   both modes hold `test_mode` by case analysis. Commit a7cb5de repairs the
   `test_mode` cone once more after placement repair with the case analysis
   lifted; on run 12's placement that left the net at 90 ps. It has not been
-  through sign-off yet: run 14 (`make release-check` at a7cb5de) is the check.
+  through sign-off yet: run 14 (`make release-check` at a7cb5de) ran it
+  through placement (the same two nets repaired, three buffers), the tree
+  stage and global routing (no overflow, no setup violation after repair)
+  and was stopped in detailed routing; a full run of that commit is the
+  next step.
 
 Run 13 closes run 11's other misses: the die is the frozen outline again
 (37,987 um2), run 11's three slew nets are gone, the record check passes
@@ -129,7 +133,7 @@ It checks the generated cases against the model, runs `signoff run
 signoff/ele.toml --only lock,design,bench,mutants,coverage`, takes the design
 through detailed placement with the placement gate and the floorplan and scan
 check (`make ci-place`), and runs `signoff run --early` on the placed
-database. A CI run from a clean clone with an empty home folder took 13 minutes on four threads at commit 078905d, and 39 minutes at commit e524302 while a detailed route ran beside it.
+database. A CI run from a clean clone with an empty home folder took 13 minutes on four threads at commit 078905d, 39 minutes at commit e524302 while a detailed route ran beside it, and 39 minutes at commit 7c8cce6 beside run 14's placement and tree stages.
 
 The whole build is
 

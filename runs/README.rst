@@ -165,12 +165,12 @@ clock tree. Overflow, DRC and routed figures follow from global routing on.
      - ``release_run_13.rst``
    * - 14
      - a7cb5de
-     - clean checkout (``make release-check``) with the test_mode repair; stopped in detailed routing
+     - clean checkout (``make release-check``) with the test_mode repair; stopped in sign-off after slack and electrical
      - 0 violating endpoints after GRT repair (-2.8 before)
      - 0
-     - +15.0 (shift, after its repair), +14.1 (func)
+     - -9.0 (func and shift, FF, tile bank 0 write data)
      - 0
-     - n/a
+     - 0
      - not recorded
      - not recorded
      - ``release_run_13.rst``
@@ -199,9 +199,9 @@ frozen outline to global routing. Run 13 carries both through sign-off: the
 die area and run 11's slew nets are closed, and sign-off fails only on slew
 at SS on seven pins of one new net, the inverted ``test_mode`` at the six
 memories, which repair design skipped because the constraints hold
-``test_mode`` constant (fixed in commit a7cb5de). Run 14 carries that fix; it
-reached detailed routing and was stopped there, without a result past
-global routing.
+``test_mode`` constant (fixed in commit a7cb5de). Run 14 carries that fix; slew
+passes in its sign-off run, which was stopped before the verdict with hold
+at FF failing by 9.0 ps on tile bank 0 write data.
 
 RTL freeze
 ----------

@@ -159,13 +159,14 @@ items); the largest difference between the timing models and flat timing
 is 0.52 ps at SS and at FF. ``layout.png`` is ``make picture`` on this run's final
 database.
 
-Run 14: the test_mode repair, to detailed routing
--------------------------------------------------
+Run 14: the test_mode repair, to a partial sign-off
+---------------------------------------------------
 
 Run 14 is ``make release-check`` at commit a7cb5de on twelve threads, with
 a CI dry run of commit 7c8cce6 beside it during placement and the tree
-stage. It was stopped in detailed routing, in the router's fourth iteration,
-before any result past global routing:
+stage. It routed to zero violations and was stopped in its sign-off run,
+after the ``slack`` and ``electrical`` checks had reported and before the
+verdict, the own checks and the views:
 
 .. code-block:: text
 
@@ -184,15 +185,23 @@ before any result past global routing:
                     setup -2.8 ps before repair at u_sequencer.u_gate_endpoint.u_gate/ENA,
                     0 violating endpoints after (2 cells resized);
                     [INFO RSZ-0032] Inserted 164 hold buffers.
-   5_2_route.log    [INFO DRT-0199]   Number of violations = 17032.  (iteration 0)
-                    [INFO DRT-0199]   Number of violations = 1631.   (iteration 1)
-                    [INFO DRT-0199]   Number of violations = 843.    (iteration 2)
+   5_2_route.log    [INFO DRT-0199]   Number of violations = 0.
+   sign-off         PASS  electrical   13 of 13 items passed
+                    FAIL  slack        34 of 36 items passed
+   timing/func/FF   hold -0.0090  u_tile_port.write_data_q[61] -> u_tile_bank0.u_macro/wd_in[61]
+                    hold -0.0066  u_tile_port.write_data_q[33] -> u_tile_bank0.u_macro/wd_in[33]
+                    hold -0.0057  u_tile_port.write_data_q[13] -> u_tile_bank0.u_macro/wd_in[13]
+   timing/shift/FF  the same three paths
 
-The repair found the same two nets as on run 12's placement. The three new
-buffers moved the placement a little, so the rest of the run differs from
-run 13 (functional slack after the tree +12.7 ps against +20.8 ps). Whether
-the ``test_mode`` net meets the slew limit after extraction, and the rest of
-sign-off, are not known from this run.
+The test_mode repair closes the slew miss: every slew and capacitance item
+passes at SS, TT and FF. The new miss is hold at FF, -9.0 ps at worst, on
+write data pins of tile bank 0, in both modes. These SRAM write data pins
+were the thinnest hold paths of runs 11 and 13 too (+1.5 to +2.2 ps and
++8.8 ps at FF): the flow repairs hold to a 15 ps margin on placement and
+global-routing estimates, and the extracted FF delay into the macro's pins
+came out lower than that. The fix that fits is a scripted ECO stage on the
+routed database that reads the extracted FF parasitics, repairs hold on the
+failing pins with delay cells and routes incrementally; not yet written.
 
-Not run here: run 14 past the first iterations of detailed routing, its
-sign-off run, own checks and views.
+Not run here: the rest of run 14's sign-off (its verdict), its own checks
+and views.

@@ -28,12 +28,12 @@ at commit 78fc492 (`runs/release_run_13.rst`). Its sign-off run ends
   enables. Repair design skips nets that the constraints hold constant, and
   both modes hold `test_mode` by case analysis. Commit a7cb5de repairs the
   `test_mode` cone once more after placement repair with the case analysis
-  lifted; on run 12's placement that left the net at 90 ps. It has not been
-  through sign-off yet: run 14 (`make release-check` at a7cb5de) ran it
-  through placement (the same two nets repaired, three buffers), the tree
-  stage and global routing (no overflow, no setup violation after repair)
-  and was stopped in detailed routing; a full run of that commit is the
-  next step.
+  lifted; on run 12's placement that left the net at 90 ps. In run 14 (`make release-check` at
+  a7cb5de) every slew item passes; that run's sign-off was stopped before
+  its verdict, with `slack` failing on hold at FF, -9.0 ps on three write
+  data pins of tile bank 0 in both modes (the thinnest hold paths of runs 11
+  and 13 as well). A scripted hold ECO on the routed database, with the
+  extracted FF parasitics, is the next step; not yet written.
 
 Run 13 closes run 11's other misses: the die is the frozen outline again
 (37,987 um2), run 11's three slew nets are gone, the record check passes
@@ -86,8 +86,9 @@ hold buffer count, the frozen outline, the clock insertion delay; gate-level sim
 writers and their check; the scan capture simulation (design review S3); our
 own checks, each seen to fail once on a bad input.
 
-Open (`signoff/pending`): slew at SS on seven pins of the `test_mode` net,
-with a fix committed and not yet through sign-off; the clk_core register skew
+Open (`signoff/pending`): slew at SS on seven pins of the `test_mode` net
+in run 13, passing in run 14; hold at FF on tile bank 0 write data in run 14
+(-9.0 ps), not yet listed there since run 14's sign-off was stopped; the clk_core register skew
 at SS and the unshared clock variation, from the ungated register tree, after
 three attempts; three mutants that survive the bench without changing any
 port, with their reasons.

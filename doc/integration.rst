@@ -137,9 +137,9 @@ that:
 Netlists
 ~~~~~~~~
 
-``ele.v`` is the final gate-level netlist with its 95,529 logic cells and
-macros, for timing and equivalence. ``ele_lvs.v`` adds 4,694 taps, 49,530
-fillers and 61,593 decaps, and connects every one of its 211,346 instances
+``ele.v`` is the final gate-level netlist with its 83,772 logic cells and
+macros (release 1.1, run 17), for timing and equivalence. ``ele_lvs.v`` adds 4,694 taps, 47,907
+fillers and 65,413 decaps, and connects every one of its 201,786 instances
 to VDD and VSS, which are ports of the module.
 
 Parasitics
@@ -162,24 +162,24 @@ part in it.
 
 The flow counts each port budget from the clock's arrival at a reference
 register near the mean of its registers. That arrival differs between the
-corners by about 105 ps on ``clk_core``, so no single number serves both,
+corners by about 110 ps on ``clk_core``, so no single number serves both,
 and each mode comes as an SS and an FF file. Input delays are the budget
 plus the reference pin's late arrival (``-max``) or early arrival
 (``-min``), and output delays are the budget less it. Read at FF, for example, the SS
-numbers give a hold slack of -61.1 ps at ``score_data`` and ``scan_out``
+numbers of release 1.0 (run 10) gave a hold slack of -61.1 ps at ``score_data`` and ``scan_out``
 instead of 5.8 ps, and a setup slack of 76.3 ps instead of 191.3 ps.
 
 ====== ====== ========= ============ ============ ============
 Mode   Corner Clock     Mean (ps)    Late (ps)    Early (ps)
 ====== ====== ========= ============ ============ ============
-func   SS     clk_core  268.73       292.03       245.44
-func   SS     clk_ring  138.50       150.94       126.19
-func   FF     clk_core  163.56       177.10       150.01
-func   FF     clk_ring  82.63        89.30        75.96
-shift  SS     clk_core  273.83       295.58       252.09
-shift  SS     clk_ring  141.72       152.70       130.75
-shift  FF     clk_core  171.76       184.85       158.70
-shift  FF     clk_ring  86.52        92.75        80.25
+func   SS     clk_core  284.11       308.46       259.76
+func   SS     clk_ring  138.09       150.35       125.46
+func   FF     clk_core  172.59       186.23       158.95
+func   FF     clk_ring  82.38        89.19        75.82
+shift  SS     clk_core  293.59       314.49       272.63
+shift  SS     clk_ring  140.46       150.95       129.46
+shift  FF     clk_core  181.99       195.99       168.10
+shift  FF     clk_ring  84.81        90.81        78.73
 ====== ====== ========= ============ ============ ============
 
 Read by OpenSTA on ``ele.v`` with the corner's SPEF, each hand-off SDC gives
@@ -189,16 +189,19 @@ that the flow SDC constrains:
 ====== ====== ================ ================ ================ ================
 Mode   Corner Setup, flow (ps) Setup, hand-off  Hold, flow (ps)  Hold, hand-off
 ====== ====== ================ ================ ================ ================
-func   SS     28.500           28.500           17.761           17.762
-func   FF     191.255          191.253          5.823            5.823
-shift  SS     881.784          881.784          21.327           21.330
-shift  FF     940.546          940.546          -7.505           -7.502
+func   SS     46.024           46.024           24.782           24.784
+func   FF     203.026          203.025          7.996            7.996
+shift  SS     861.804          861.804          37.656           37.654
+shift  FF     933.863          933.863          12.344           12.344
 ====== ====== ================ ================ ================ ================
 
 Note that these sessions read the stock ASAP7 libraries. Their clock gate
 passes no clock while its test enable is held high, so in shift 15,741
 endpoints behind the gates are untimed in both sessions alike, and the shift
-figures are not sign-off's (285.5 ps setup at SS, -11.8 ps hold at FF).
+figures are not sign-off's (247.2 ps setup at SS, 3.2 ps hold at FF in
+run 17). The tables above are from the views of release 1.1 (run 17,
+commit 38a1a0c): the reference pins' arrivals from the comments of the
+hand-off SDCs, the slacks from ``make check-views``.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -212,15 +215,15 @@ every arc, so the model is written from a copy without
 
 The clock pins carry the block's insertion delay as ``min_clock_tree_path``
 and ``max_clock_tree_path``. The top balances its clock to these figures,
-rising edge, from the models of release 1.0 (run 10, commit e524302):
+rising edge, from the models of release 1.1 (run 17, commit 38a1a0c):
 
 ========= ====== ============== ==============
 Clock     Corner Earliest (ps)  Latest (ps)
 ========= ====== ============== ==============
-clk_core  SS     231.3          294.6
-clk_core  FF     143.8          193.8
-clk_ring  SS     107.8          122.8
-clk_ring  FF     67.9           81.0
+clk_core  SS     234.5          286.8
+clk_core  FF     146.0          185.5
+clk_ring  SS     107.6          124.3
+clk_ring  FF     69.0           78.6
 ========= ====== ============== ==============
 
 ``write_timing_model`` sets the SDC's derates aside, so the arcs carry no
@@ -268,7 +271,9 @@ setup uncertainty. It still shows the 25 ps of a clock port's driver, or a
 model written at the wrong corner. The check fails, as it should, on a model
 with one setup arc moved by 30 ps, and on an abstract with one pin removed.
 
-On release 1.0 (run 10, commit e524302) the check passed all 693 items.
+On release 1.0 (run 10, commit e524302) the check passed all 693 items,
+and on release 1.1 (run 17, commit 38a1a0c) all 693 again, the largest
+difference of a model from flat timing 0.56 ps.
 On run 7 eleven outputs had missed by up to 14.3 ps, because their last
 buffers sat 60 to 150 um from their pins and ``write_timing_model`` builds
 an output's load table from its driving cell alone. The flow now places each

@@ -185,6 +185,17 @@ clock tree. Overflow, DRC and routed figures follow from global routing on.
      - 83,766
      - 11,686
      - ``release_run_15.rst``
+   * - 17
+     - 38a1a0c
+     - clean checkout (``make release-check``) with the hold step's extraction in a session of its own; release 1.1, ``SIGNOFF PASS``
+     - +46.0 (func), +247.2 (shift)
+     - 0
+     - +3.2 (shift, FF); func +8.0 at FF
+     - 0
+     - 0
+     - 83,766
+     - 11,686
+     - ``release_run_17.rst``
 
 Figures marked * count every cell on a row, taps included, as the early
 sign-off run or the detailed placer reported them.
@@ -216,7 +227,10 @@ at FF failing by 9.0 ps on tile bank 0 write data. Run 15 adds a hold step
 after detailed routing that reads extracted parasitics and swaps threshold
 voltages: hold and every timing check pass, but the step's extraction in the
 routing session rewrote the wires, and routing, DRC and LVS fail (fixed in
-commit e7c1f50, not yet run through sign-off).
+commit e7c1f50). Run 16, a resumption of run 15 at that commit, was stopped
+during detailed routing and decided nothing. Run 17 is the first run of
+every stage at one commit since run 14 and the release run of 1.1: it passes
+sign-off, with routing, DRC and LVS clean after the hold step.
 
 RTL freeze
 ----------
@@ -234,9 +248,11 @@ that 54% starting utilisation gives for the frozen netlist (3:2, scan flops
 and taps counted) is a core of 233.334 x 155.520 um in a die of
 237.654 x 159.840 um, 37,987 um2.
 
-``signoff.csv`` holds the main figures of run 11's second sign-off run, as
-``signoff run signoff/ele.toml --record`` wrote them; the ``record`` check
-compares later runs with it, and runs 13 and 15 passed it. ``block_figures.txt`` and
-``stall_broadcast.txt`` are written by ``scripts/figures.py`` from run 15's
-layout and sign-off parasitics, and ``layout.png`` is ``make picture`` on
-run 13's final database.
+``signoff.csv`` holds the main figures of run 17's second sign-off run, as
+``signoff run signoff/ele.toml --record`` wrote them in run 17's clone (it
+ended ``SIGNOFF PASS``, 28 passed, with ``record`` not applicable as it
+writes the record); the ``record`` check compares later runs with it. Before
+that it held run 11's figures, which runs 13, 15 and 17 passed.
+``block_figures.txt`` and ``stall_broadcast.txt`` are written by
+``scripts/figures.py`` from run 17's layout and sign-off parasitics, and
+``layout.png`` is ``make picture`` on run 17's final database.

@@ -8,10 +8,10 @@ frame, sampled, projected through a two-coefficient lens model into the
 orientation penalty to its particle's 24-bit score. The block is one flat hard
 macro on ASAP7 at 1.0 GHz with six SRAM macros and two projection lanes.
 
-![Routed layout of run 13](runs/layout.png)
+![Routed layout of run 17](runs/layout.png)
 
-The routed block of run 13, drawn by `make picture` from its final
-database: the six SRAM macros as pale green blocks (tile banks along
+The routed block of run 17 (release 1.1), drawn by `make picture` from its
+final database: the six SRAM macros as pale green blocks (tile banks along
 the north edge, pose buffer north-east, segment buffer south-east), the
 standard cells in grey under the signal and clock routing of M2 to M7, each
 layer in its own colour, and the pins on the edges. Supply rails and straps,
@@ -19,87 +19,80 @@ taps, fill and decaps are left out.
 
 ## Status
 
-**Not signed off.** The latest full build is run 15 (`runs/release_run_15.rst`):
-`make release-check` begun at commit 28a9062, with detailed routing and
-sign-off resumed in the same clone at commit 0883207 (the commits between
-change only the post-route hold step). Its sign-off run ends `SIGNOFF FAIL`:
-26 checks passed, and the three that failed share one cause.
+**Signed off: release 1.1 is commit 38a1a0c**, built by run 17
+(`runs/release_run_17.rst`): `make release-check` at that commit, a clean
+clone with every stage from synthesis to the views in one go on twelve
+threads, 3 hours 3 minutes. Its sign-off run ends `SIGNOFF PASS ele: 29
+passed` (not applicable: frozen, antenna, rebuilt, levels, faults).
 
-- Hold is closed. Run 14 had missed hold at FF by 9.0 ps on tile bank 0's
-  write data pins once extracted. Run 15's routing step ends with a hold step
-  (`flow/scripts/route_hold_eco.tcl`) that extracts the routed design, reads
-  the parasitics in both corners and moves the data path cells of every hold
-  endpoint under 15 ps one threshold voltage step slower, and tile bank 0's
-  own clock tap and buffer one step faster: 579 and 2 cells, no new cell and
-  no new wire. Sign-off's `slack` passes in both modes at all corners (worst
-  hold +3.4 ps in `shift` at FF, +8.0 ps in `func` at FF; setup at SS
-  +42.6 ps, unchanged), and `electrical` passes, so run 14's slew fix stands.
-- `routing`, `drc` and `lvs` fail: 22,925 M2 minimum area and 24,678 V1
-  enclosure markers, among others, and three wires missing from the GDS,
-  where detailed routing had ended with 0 violations. The hold step ran its
-  extraction in the routing session, and OpenRCX rewrites the wires of the
-  database that it extracts; the step then wrote that database. Commit
-  e7c1f50 extracts a copy in a session of its own; on run 14's routed
-  database the routed nets are then identical before and after the step. It
-  has not yet been through sign-off; these rows stand in `signoff/pending`
-  until a run judges the fix.
+- Timing passes in `func` and `shift` at SS, TT and FF: setup at SS
+  +46.0 ps in `func`, worst hold +3.2 ps (`shift` at FF, the `rst_core_n`
+  synchroniser) and +8.0 ps in `func` at FF (tile bank 0 write data).
+  Detailed routing ends with a hold step (`flow/scripts/route_hold_eco.tcl`)
+  that extracts a copy of the routed design in a session of its own and moves
+  the data path cells of hold endpoints under 15 ps one threshold voltage
+  step slower (624 cells) and tile bank 0's own clock tap and buffer one step
+  faster, with no new cell and no new wire.
+- Routing, DRC and LVS pass, which judges the extraction of a copy (commit
+  e7c1f50): in run 15 the step's extraction in the routing session had
+  rewritten the wires.
+- Our own checks pass on the final database (scan shift through all sixteen
+  chains, scan capture, reset simulation on three netlists), and so do the
+  views (`VIEWS CHECK PASS`, timing models within 0.56 ps of flat timing).
+- Open: of our clock figures, the register skew at SS (33.0 ps) and the
+  unshared clock variation (28.0 ps at SS, 16.4 ps at FF) miss the stage
+  budget, from the ungated register tree, after three attempts; they are
+  listed in `signoff/pending`, and `make signoff` ends with an error from
+  `make figures` for them alone. Three mutants survive, listed with their
+  reasons. The hold margin is thin against the 4 to 6 ps by which flat timing
+  at a top can read hold worse.
 
-Run 15 also passes goals (die 37,987 um2), record (16 of 16 against run 11's
-figures) and gate-level simulation (22 of 22). Our own checks pass on its
-final database (scan shift, scan capture, reset simulation on three
-netlists, views with the timing models within 0.56 ps of flat timing); of
-our clock figures the insertion delay (327.2 ps) and the register skew at FF
-(18.0 ps) are met, while the skew at SS (33.7 ps) and the unshared clock
-variation (28.0 and 16.8 ps) still miss the stage budget, from the ungated
-register tree. Release 1.0 remains run 10 (commit e524302), whose views the
-integration notes describe.
-
-Figures are from run 15 (commits 2bcad4c and 0883207) and its sign-off run
-where the row names it, and from run 13 (commit 78fc492) otherwise.
+Release 1.0 (run 10, commit e524302) was not signed off; release 1.1
+replaces it. Every figure below is from run 17 at commit 38a1a0c, from its
+sign-off run or from our scripts on its final database, except the hold
+buffer count by class (run 13, commit 78fc492).
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Sustained scoring rate (`FIGURE samples_per_cycle`, workload run) | at least 1.6 samples a cycle | 1.95 | sign-off goals, run 15, 2bcad4c/0883207 |
-| clk_core setup at SS, func | 0 or more | +42.6 ps (FF +203.4, TT +157.7) | sign-off, run 15, 2bcad4c/0883207 |
-| Setup at SS, shift | 0 or more | +243.1 ps | sign-off, run 15, 2bcad4c/0883207 |
-| Hold, every mode and corner | 0 or more | +3.4 ps worst (shift, FF, `rst_core_n` synchroniser); func +8.0 ps at FF (tile bank 0 write data) | sign-off, run 15, 2bcad4c/0883207 |
-| Clock slew | sign-off limit | 25.4 ps worst | sign-off, run 15, 2bcad4c/0883207 |
-| Signal slew, capacitance | Liberty and SDC limits | pass (electrical 13 of 13) | sign-off, run 15, 2bcad4c/0883207 |
-| Port budgets, constraints, crossings | sign-off | pass (port skew 18.0 ps) | sign-off, run 15, 2bcad4c/0883207 |
-| DRC, LVS, routing | sign-off | fail: 0 violations after detailed routing, but the post-route hold step's extraction rewrote the wires (22,925 M2 minimum area, 24,678 V1 enclosure markers, 3 wires missing from the GDS); fix in e7c1f50, not yet run. Run 13: pass | sign-off, run 15, 2bcad4c/0883207 |
-| Static IR drop | 3% per rail | 1.92% worst, fed at the landing points | sign-off, run 15, 2bcad4c/0883207 |
-| Power on the workload | estimate | 67.3 mW | sign-off, run 15, 2bcad4c/0883207 |
-| Equivalence, RTL match | sign-off | pass | sign-off, run 15, 2bcad4c/0883207 |
-| Gate-level simulation | every run on both netlists | pass, 22 of 22 | sign-off, run 15, 2bcad4c/0883207 |
-| Bench, coverage, mutants | 90% lines and branches, mutant bars | 100% lines, 99.6% branches; 29 of 30 and 18 of 20 caught | sign-off, run 15, 2bcad4c/0883207 |
-| Cells | about 50,000 (ceiling 100,000) | 77,753 synthesised, 83,766 placed | sign-off, run 15, 2bcad4c/0883207 |
-| Outline | 3:2, 54% at the floorplan, die at most 37,987 um2 | die 237.654 x 159.840 um, 37,987 um2; 56.2% after routing | sign-off, run 15, 2bcad4c/0883207 |
+| Sustained scoring rate (`FIGURE samples_per_cycle`, workload run) | at least 1.6 samples a cycle | 1.95 | sign-off goals, run 17, 38a1a0c |
+| clk_core setup at SS, func | 0 or more | +46.0 ps (FF +203.0, TT +157.6) | sign-off, run 17, 38a1a0c |
+| Setup at SS, shift | 0 or more | +247.2 ps | sign-off, run 17, 38a1a0c |
+| Hold, every mode and corner | 0 or more | +3.2 ps worst (shift, FF, `rst_core_n` synchroniser); func +8.0 ps at FF (tile bank 0 write data) | sign-off, run 17, 38a1a0c |
+| Clock slew | sign-off limit | 25.4 ps worst | sign-off, run 17, 38a1a0c |
+| Signal slew, capacitance | Liberty and SDC limits | pass (electrical 13 of 13) | sign-off, run 17, 38a1a0c |
+| Port budgets, constraints, crossings | sign-off | pass (port skew 17.7 ps) | sign-off, run 17, 38a1a0c |
+| DRC, LVS, routing | sign-off | pass: 0 router violations, 0 DRC markers judged, LVS traced to the cells' pins (the platform has no LVS deck) | sign-off, run 17, 38a1a0c |
+| Static IR drop | 3% per rail | 1.92% worst, fed at the landing points | sign-off, run 17, 38a1a0c |
+| Power on the workload | estimate | 67.3 mW | sign-off, run 17, 38a1a0c |
+| Equivalence, RTL match | sign-off | pass | sign-off, run 17, 38a1a0c |
+| Gate-level simulation | every run on both netlists | pass, 22 of 22 | sign-off, run 17, 38a1a0c |
+| Bench, coverage, mutants | 90% lines and branches, mutant bars | 100% lines, 99.6% branches; 29 of 30 and 18 of 20 caught | sign-off, run 17, 38a1a0c |
+| Cells | about 50,000 (ceiling 100,000) | 77,753 synthesised, 83,766 placed | sign-off, run 17, 38a1a0c |
+| Outline | 3:2, 54% at the floorplan, die at most 37,987 um2 | die 237.654 x 159.840 um, 37,987 um2; 56.2% after routing | sign-off, run 17, 38a1a0c |
 | Hold buffers at the tree stage | by class | 4,442: 1,566 scan links, 2,312 functional, 564 ports (run 7: 12,143) | `scripts/clock_tree_report.tcl`, run 13, 78fc492 |
-| SLVT share | at most 32% of cells | 6.64% | `scripts/figures.py`, run 15, 0883207 |
-| clk_core insertion delay | 350 ps at SS | 327.2 ps | `scripts/figures.py`, run 15, 0883207 |
-| clk_core skew between registers, no derates | 25 ps (stage budget) | 33.7 ps at SS (open), 18.0 ps at FF | `scripts/figures.py`, run 15, 0883207 |
-| clk_core clock variation the tree does not share | 15 ps (stage budget) | 28.0 ps at SS, 16.8 ps at FF (open) | `scripts/figures.py`, run 15, 0883207 |
-| Stall nets, flat timing | figure | +43 ps at SS (+499 at FF), 6,712 flops reached | `runs/stall_broadcast.txt`, run 15, 0883207 |
-| Broadcast nets (start point, step, lens and intrinsic constants), flat timing | figure | +143 ps at SS (+506 at FF), 538 flops reached | `runs/stall_broadcast.txt`, run 15, 0883207 |
-| Scan shift, all sixteen chains | pass | pass, 8,507 scan flops | `scripts/scan_shift.py`, run 15, 0883207 |
-| Scan capture with stall and enable faults | faults detected | pass | `scripts/scan_capture.py`, run 15, 0883207 |
-| No unknown control output after reset | pass | pass on RTL, synthesised and final netlists | `scripts/reset_xsim.py`, run 15, 0883207 |
-| Hand-off views against the database and flat timing | pass | `VIEWS CHECK PASS`; timing models within 0.56 ps of flat timing | `make check-views`, run 15, 0883207 |
+| SLVT share | at most 32% of cells | 6.64% | `scripts/figures.py`, run 17, 38a1a0c |
+| clk_core insertion delay | 350 ps at SS | 327.2 ps | `scripts/figures.py`, run 17, 38a1a0c |
+| clk_core skew between registers, no derates | 25 ps (stage budget) | 33.0 ps at SS (open), 18.2 ps at FF | `scripts/figures.py`, run 17, 38a1a0c |
+| clk_core clock variation the tree does not share | 15 ps (stage budget) | 28.0 ps at SS, 16.4 ps at FF (open) | `scripts/figures.py`, run 17, 38a1a0c |
+| Stall nets, flat timing | figure | +46 ps at SS (+499 at FF), 6,712 flops reached | `runs/stall_broadcast.txt`, run 17, 38a1a0c |
+| Broadcast nets (start point, step, lens and intrinsic constants), flat timing | figure | +139 ps at SS (+504 at FF), 538 flops reached | `runs/stall_broadcast.txt`, run 17, 38a1a0c |
+| Scan shift, all sixteen chains | pass | pass, 8,507 scan flops | `scripts/scan_shift.py`, run 17, 38a1a0c |
+| Scan capture with stall and enable faults | faults detected | pass | `scripts/scan_capture.py`, run 17, 38a1a0c |
+| No unknown control output after reset | pass | pass on RTL, synthesised and final netlists | `scripts/reset_xsim.py`, run 17, 38a1a0c |
+| Hand-off views against the database and flat timing | pass | `VIEWS CHECK PASS`, 693 items; timing models within 0.56 ps of flat timing | `make check-views`, run 17, 38a1a0c |
 
 Closed: specification, interface and integration notes; reference model and
 cases; the RTL (frozen at 37b28bf, one change since at 17c92fe); the
 testbench; constraints for both modes; the flow to GDS with our own scan
 stitching and reordering, clock tree balancing, shift hold repair, post-route
-hold step and power grid scripts; the supply landing pattern; hold in every
-mode and corner and slew at SS (run 15); clock slew, the hold buffer count,
-the frozen outline, the clock insertion delay; gate-level simulation of the
-final netlist; the view writers and their check; the scan capture simulation
-(design review S3); our own checks, each seen to fail once on a bad input.
+hold step and power grid scripts; the supply landing pattern; sign-off of the
+whole level (run 17); clock slew, the hold buffer count, the frozen outline,
+the clock insertion delay; gate-level simulation of the final netlist; the
+view writers and their check; the scan capture simulation (design review
+S3); our own checks, each seen to fail once on a bad input.
 
-Open (`signoff/pending`): routing, DRC and LVS in run 15, broken by the
-post-route hold step's extraction (fix in e7c1f50, not yet run through
-sign-off); the clk_core register skew at SS and the unshared clock
-variation, from the ungated register tree, after three attempts; three
+Open (`signoff/pending`): the clk_core register skew at SS and the unshared
+clock variation, from the ungated register tree, after three attempts; three
 mutants that survive the bench without changing any port, with their
 reasons.
 
@@ -144,7 +137,7 @@ It checks the generated cases against the model, runs `signoff run
 signoff/ele.toml --only lock,design,bench,mutants,coverage`, takes the design
 through detailed placement with the placement gate and the floorplan and scan
 check (`make ci-place`), and runs `signoff run --early` on the placed
-database. A CI run from a clean clone with an empty home folder took 13 minutes on four threads at commit 078905d, 39 minutes at commit e524302 while a detailed route ran beside it, 39 minutes at commit 7c8cce6 beside run 14's placement and tree stages, 41 minutes at commit 2bcad4c beside run 15's detailed routing, and 43 minutes at commit 7fcf484 beside run 15's own checks and views.
+database. A CI run from a clean clone with an empty home folder took 13 minutes on four threads at commit 078905d, 39 minutes at commit e524302 while a detailed route ran beside it, 39 minutes at commit 7c8cce6 beside run 14's placement and tree stages, 41 minutes at commit 2bcad4c beside run 15's detailed routing, 43 minutes at commit 7fcf484 beside run 15's own checks and views, and 40 minutes at commit 38a1a0c beside run 17's first stages.
 
 The whole build is
 
@@ -163,7 +156,7 @@ insertion delay and skew, and the stall and broadcast nets' slack from flat
 timing, written to `runs/block_figures.txt` and `runs/stall_broadcast.txt`).
 Every step runs even after one fails, and the target fails if any did. `make
 release-check` does the same in a clean clone beside this checkout, with its
-build folder under `/var/cache`; it took 3 hours 20 minutes on twelve threads in run 13, views included. Other targets: `make synth`,
+build folder under `/var/cache`; it took 3 hours 3 minutes on twelve threads in run 17, views included. Other targets: `make synth`,
 `floorplan`, `place`, `cts` (the tree stage, then hold repair in `shift`),
 `grt`, `route`, `cases` (regenerates `tests/cases/`), `picture`. The build
 folder is `build/`.

@@ -170,8 +170,14 @@ an error from ``make figures`` alone. ``make views`` wrote every view and
 models within 0.56 ps of flat timing at SS and FF, and each stand-alone SDC
 within 0.002 ps of the flow SDC's worst setup and hold.
 
-A second sign-off run in the same clone, ``signoff run signoff/ele.toml
---record``, wrote ``runs/signoff.csv`` from this layout (see the run table).
+Two more sign-off runs followed in the same clone, each with its own
+``--out``. ``signoff run signoff/ele.toml --record`` wrote
+``runs/signoff.csv`` from this layout and ended ``SIGNOFF PASS ele: 28
+passed`` (``record`` not applicable, as the run writes it; the tool refuses
+``--record`` together with ``--release``). ``signoff run signoff/ele.toml
+--release``, with the release bars and that record, then ended ``SIGNOFF
+PASS ele: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults``, ``record`` 16 of 16.
 
 What was not run or stays open
 ------------------------------

@@ -23,7 +23,10 @@ taps, fill and decaps are left out.
 (`runs/release_run_17.rst`): `make release-check` at that commit, a clean
 clone with every stage from synthesis to the views in one go on twelve
 threads, 3 hours 3 minutes. Its sign-off run ends `SIGNOFF PASS ele: 29
-passed` (not applicable: frozen, antenna, rebuilt, levels, faults).
+passed` (not applicable: frozen, antenna, rebuilt, levels, faults), and a
+further run with the release bars (`signoff run signoff/ele.toml
+--release`) in the same clone, against the figures that run 17 recorded,
+ends `SIGNOFF PASS ele: 29 passed` as well.
 
 - Timing passes in `func` and `shift` at SS, TT and FF: setup at SS
   +46.0 ps in `func`, worst hold +3.2 ps (`shift` at FF, the `rst_core_n`

@@ -92,7 +92,9 @@ judge 33,934 markers in 16 rules that stock blocks break too (its notes);
 ``lvs`` traced the GDS's metal and vias to the cells' pins, with the SRAMs
 as black boxes, since the platform has no LVS deck.
 
-Worst three paths per mode and corner (slack in ps, endpoint, start point):
+Worst three paths per mode and corner (slack in ps, endpoint, start point;
+from ``timing/<mode>/<corner>/sta.tsv`` of the sign-off run, register
+names without their cell suffix, ``...`` for ``gen_row[0].gen_column[N]``):
 
 .. code-block:: text
 
@@ -103,7 +105,11 @@ Worst three paths per mode and corner (slack in ps, endpoint, start point):
                    +31.6  u_transform...product_carry_1[15]/SI          u_transform.first_camera[55]
                    +32.3  u_transform...product_carry_1[25]/SI          u_transform...product_high[2]
    func  TT setup +157.6  u_tile_port.input_data_q[27]/D                tile_data[27]
+                  +161.0  u_tile_port.input_data_q[90]/D                tile_data[90]
+                  +161.1  u_tile_port.input_data_q[95]/D                tile_data[95]
    func  TT hold   +20.1  u_load_port.input_data_q[56]/D                load_data[56]
+                   +21.9  u_scoring.valid_5/SI                          u_scoring.tag_4[6]
+                   +22.2  gen_lane[1].u_lane.normal_y_15[12]/D          gen_lane[1].u_lane.normal_y_14[12]
    func  FF setup +203.0  u_tile_port.input_data_q[27]/D                tile_data[27]
                   +203.9  u_tile_port.input_data_q[88]/D                tile_data[88]
                   +205.0  u_tile_port.input_data_q[95]/D                tile_data[95]
@@ -117,8 +123,14 @@ Worst three paths per mode and corner (slack in ps, endpoint, start point):
                    +25.9  u_core_reset.u_sync.sync_q1/D                 rst_core_n
                    +31.6  u_transform...product_carry_1[15]/SI          u_transform.first_camera[55]
    shift TT setup +499.7  u_ring.u_bridge.held_read_data[3]/D           u_ring.u_bridge.held_address[6]
+                  +502.5  u_ring.u_bridge.held_read_data[5]/D           u_ring.u_bridge.held_address[6]
+                  +507.2  u_ring.u_bridge.held_read_data[1]/D           u_ring.u_bridge.held_address[6]
    shift TT hold   +14.4  u_core_reset.u_sync.sync_q1/D                 rst_core_n
+                   +20.1  u_load_port.input_data_q[56]/D                load_data[56]
+                   +21.9  u_scoring.valid_5/SI                          u_scoring.tag_4[6]
    shift FF setup +624.5  u_ring.u_bridge.held_read_data[8]/D           u_ring.u_bridge.held_address[1]
+                  +626.5  u_ring.u_bridge.held_read_data[4]/D           u_ring.u_bridge.held_address[1]
+                  +637.6  u_ring.u_bridge.held_read_data[1]/D           u_ring.u_bridge.held_address[1]
    shift FF hold    +3.2  u_core_reset.u_sync.sync_q1/D                 rst_core_n
                     +8.0  u_tile_bank0.u_macro/wd_in[61]                u_tile_port.write_data_q[61]
                    +10.1  u_tile_bank0.u_macro/wd_in[33]                u_tile_port.write_data_q[33]

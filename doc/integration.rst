@@ -278,7 +278,9 @@ On run 7 eleven outputs had missed by up to 14.3 ps, because their last
 buffers sat 60 to 150 um from their pins and ``write_timing_model`` builds
 an output's load table from its driving cell alone. The flow now places each
 output port buffer at its pin (``flow/scripts/port_buffers.tcl``), and every
-output's clock-to-output in the models is within 0.4 ps of flat timing.
+output's clock-to-output in the models of release 1.0 was within 0.4 ps of
+flat timing (not broken out for release 1.1, whose models are within 0.56 ps
+of flat timing on every item).
 
 The check does not compare the SPEF with the layout beyond its net count,
 reads no hold figure of the outputs from the models, and runs no LVS or DRC

@@ -63,7 +63,8 @@ Tool lines
                       fast: worst setup 201.3 ps, worst hold 8.0 ps
 
 The tree, hold buffer and global routing figures equal run 15's. Detailed
-routing did not: the router's violation counts per pass differ from run 15's,
+routing did not: the router's violation counts differ from run 15's (3,039
+against 3,056 at 30% of the first pass),
 and the hold step read +46.0 ps of setup at SS before its swaps where run 15
 had read +42.6 ps. The router is not bit-reproducible between these two runs
 on twelve threads; this was not examined further.

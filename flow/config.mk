@@ -50,9 +50,15 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement and timing repair, both corners
+# The sequential libraries come as run-time copies whose clock gate passes
+# GCLK with SE held at 1 (icg_liberty.py), so that shift mode times the
+# gated registers as sign-off does.
+ELE_LIBERTY   = $(WORK_HOME)/liberty
+ELE_SLOW_LIBS = $(eval ELE_SLOW_LIBS := $(shell python3 $(ELE_FLOW)/scripts/icg_liberty.py $(ELE_LIBERTY) $(WC_NLDM_LIB_FILES)))$(ELE_SLOW_LIBS)
+ELE_FAST_LIBS = $(eval ELE_FAST_LIBS := $(shell python3 $(ELE_FLOW)/scripts/icg_liberty.py $(ELE_LIBERTY) $(BC_NLDM_LIB_FILES)))$(ELE_FAST_LIBS)
 export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ELE_MACRO_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ELE_MACRO_LIBS)
+export SLOW_LIB_FILES = $(ELE_SLOW_LIBS) $(ELE_MACRO_LIBS)
+export FAST_LIB_FILES = $(ELE_FAST_LIBS) $(ELE_MACRO_LIBS)
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_DETAIL_PLACE_TCL  = $(ELE_FLOW)/scripts/connect_supplies.tcl
@@ -81,9 +87,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Reports come from the placement gate, which saves about half a minute a stage
 export SKIP_REPORT_METRICS = 1
 
+# Global routing: the repair sees extra hold margin at the SRAM clock pins
+export PRE_GLOBAL_ROUTE_TCL  = $(ELE_FLOW)/scripts/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(ELE_FLOW)/scripts/grt_post.tcl
+
 # Hold repaired once more after detailed routing, on extracted parasitics
-# and in both modes, by threshold voltage swaps that leave the routing as it
-# is (run 14: hold at FF 9.0 ps short on SRAM write data pins once extracted)
+# with each mode at each corner read as sign-off reads it, by threshold
+# voltage swaps that leave the routing as it is (run 14: hold at FF 9.0 ps
+# short on SRAM write data pins once extracted)
 export POST_DETAIL_ROUTE_TCL = $(ELE_FLOW)/scripts/route_hold_eco.tcl
 export ELE_ECO_HOLD_MARGIN   = 15
 export ELE_ECO_SETUP_FLOOR   = $(SETUP_SLACK_MARGIN)

@@ -56,9 +56,15 @@ for {set chain 0} {$chain < 15} {incr chain} {
 detailed_placement
 global_connect
 
-set ::clock_tree_built 1
+# The clocks are declared once so that the clock nets get their estimate
+# before the SDC reads the arrivals.
 sta::clear_sta
+create_clock -name clk_core -period 1000 [get_ports clk_core]
+create_clock -name clk_ring -period 4000 [get_ports clk_ring]
+estimate_parasitics -placement
+set ::clock_tree_built 1
 read_sdc $::env(ELE_FLOW)/sdc/ele_func.sdc
+puts "port budget references: [lsort [array names ::clock_arrival::chosen]]"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

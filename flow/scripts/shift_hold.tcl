@@ -10,10 +10,18 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_cts.odb
 
-set ::clock_tree_built 1
-read_sdc $::env(ELE_FLOW)/sdc/ele_shift.sdc
+# The port budgets take the registers' mean clock arrival when the SDC is
+# read, so the clock nets get their estimate first. The clocks are declared
+# once for that and again by the SDC.
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+create_clock -name clk_ring -period 10000 [get_ports clk_ring]
+estimate_parasitics -placement
+
+set ::clock_tree_built 1
+read_sdc $::env(ELE_FLOW)/sdc/ele_shift.sdc
+puts "port budget references: [lsort [array names ::clock_arrival::chosen]]"
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement

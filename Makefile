@@ -88,7 +88,7 @@ ci: test ci-place early
 FINAL_ODB   = $(RESULTS)/6_final.odb
 SYNTH_NET   = $(RESULTS)/1_2_yosys.v
 
-.PHONY: scan-shift scan-capture reset-xsim figures own-checks signoff release-check
+.PHONY: scan-shift scan-capture reset-xsim figures own-checks hold-step-correlation signoff release-check
 
 scan-shift:
 	python3 scripts/scan_shift.py $(FINAL_ODB) --work build/scan_shift/final
@@ -110,6 +110,12 @@ figures:
 
 own-checks: scan-shift scan-capture reset-xsim figures
 
+# The post-route hold step's worst endpoints against the sign-off run's slack
+ROUTE_LOG = $(FLOW_BUILD)/logs/asap7/ele/base/5_2_route.log
+
+hold-step-correlation:
+	python3 scripts/hold_step_correlation.py $(ROUTE_LOG) $(SIGNOFF_OUT)
+
 # Every check runs even after a failure; the target fails if any did.
 signoff: finish
 	status=0; \
@@ -117,6 +123,8 @@ signoff: finish
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory test-check-views || status=1; \
+	$(MAKE) --no-print-directory hold-step-correlation || status=1; \
 	exit $$status
 
 # Hand-off views: make views, make check-views

@@ -7,25 +7,24 @@
 # the SRAM's clock reaches it over a long wire from its tap, and the extracted
 # delay of that wire exceeded the estimate by more than the 15 ps hold margin.
 #
-# This step extracts a copy of the routed design with the platform's rules
-# in a session of its own (OpenRCX rewrites the wires of the database that it
-# extracts), reads the same parasitics in both corners, and slows the data
-# path of every hold endpoint under the margin by moving its cells one
-# threshold voltage step up (SLVT to LVT, LVT to RVT). The platform's LEFs of
-# the three flavours differ only in the implant layers, so the routing stays
-# as it is and no new cell is placed. A swap is taken back if it leaves
-# any pin of the cell with less setup slack than the setup floor (or than
-# before, if that was less), or with a hold miss that it did not have or a
-# larger one. Up to four rounds run, until no endpoint is under the margin or
-# no cell on their paths can be slowed further; the functional constraints
-# (scan controls free) come first, then shift mode. The log
-# lists every endpoint left under the margin.
-#
-# On run 14's routed database the extraction read the same -8.95 ps as
-# sign-off on wd_in[61]. The data path swaps (579 cells) brought the worst
-# functional hold at FF to +1.8 ps, and tile bank 0's clock tap and buffer
-# from LVT to SLVT to +8.0 ps, with the worst setup at SS unchanged at
-# +42.6 ps; shift mode ended at +15.0 ps.
+# This step extracts a copy of the routed design in a session of its own
+# (OpenRCX rewrites the wires of the database that it extracts), and reads
+# each mode at each corner as sign-off does. The port budgets take their
+# reference register from the mean clock arrival, which depends on the
+# parasitics and on the corners loaded, so each mode's SDC is read in a
+# session with one corner and the parasitics already in, and written out with
+# the reference pins that it chose (route_hold_constraints.tcl). Here the four
+# written SDCs go into one scene each (run 17's database: every worst slack
+# equal to sign-off's). The step then slows the data path of every hold
+# endpoint under the margin by moving its cells one threshold voltage step up
+# (SLVT to LVT, LVT to RVT). The platform's LEFs of the three flavours differ
+# only in the implant layers, so the routing stays as it is and no new cell
+# is placed. A swap is taken back if it leaves any pin of the cell with less
+# setup slack than the setup floor (or than before, if that was less), or
+# with a hold miss that it did not have or a larger one, in any scene. Up to
+# four rounds run, until no endpoint is under the margin or no cell on their
+# paths can be slowed further. The log lists every endpoint left under the
+# margin.
 #
 # The hook is sourced inside a procedure: shared state lives in ::ele_eco.
 # The routing step erases the flow variables of other stages, such as
@@ -41,30 +40,66 @@ namespace eval ::ele_eco {
     variable hastened 0
     variable reverted 0
     variable spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+    variable modes {func shift}
+    variable corners {slow fast}
 }
 
-proc ::ele_eco::mode {name} {
+# The four scenes, one a mode at a corner
+proc ::ele_eco::load {} {
     variable spef
+    variable modes
+    variable corners
     sta::clear_sta
-    set ::clock_tree_built 1
-    if {$name eq "func"} {
-        read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
-    } else {
-        read_sdc $::env(ELE_FLOW)/sdc/ele_$name.sdc
+    sta::set_analysis_type_cmd on_chip_variation
+    sta::set_recovery_removal_checks_enabled 1
+    sta::set_gated_clk_checks_enabled 1
+    foreach mode $modes {
+        foreach corner $corners {
+            set scene ${mode}_$corner
+            set_mode $scene
+            define_scene $scene -mode $scene -liberty $::env([string toupper $corner]_LIB_FILES)
+            read_sdc $::env(RESULTS_DIR)/5_2_route_eco_$scene.sdc
+            read_spef -corner $scene $spef
+        }
     }
-    set_propagated_clock [all_clocks]
-    foreach corner {slow fast} { read_spef -corner $corner $spef }
 }
 
 proc ::ele_eco::report {label} {
+    variable modes
+    variable corners
     puts "ECO $label"
-    foreach corner {slow fast} {
-        set scene [sta::find_scene $corner]
-        puts [format "  %s: worst setup %.1f ps, worst hold %.1f ps" $corner \
-            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-            [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+    foreach mode $modes {
+        foreach corner $corners {
+            set scene [sta::find_scene ${mode}_$corner]
+            puts [format "  %s %s: worst setup %.2f ps, worst hold %.2f ps" $mode $corner \
+                [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+                [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+        }
     }
-    report_checks -path_delay min -group_path_count 3 -format end
+}
+
+# The worst 20 endpoints of each mode, hold at FF and setup at SS, for the
+# comparison with sign-off's figures. The paths come by path group, so an
+# endpoint keeps its worst over the groups.
+proc ::ele_eco::endpoints {label} {
+    variable modes
+    foreach mode $modes {
+        foreach {corner check} {fast min slow max} {
+            set worst [dict create]
+            foreach path_end [sta::find_timing_paths -path_delay $check -scenes ${mode}_$corner \
+                                  -group_path_count 40 -endpoint_path_count 1 -sort_by_slack] {
+                set pin [get_full_name [$path_end pin]]
+                set slack [sta::time_sta_ui [$path_end slack]]
+                if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
+                    dict set worst $pin $slack
+                }
+            }
+            set ranked [lsort -real -stride 2 -index 1 [dict get $worst]]
+            foreach {pin slack} [lrange $ranked 0 39] {
+                puts [format "ECO endpoint %s %s %s %s %.2f %s" $label $mode $corner $check $slack $pin]
+            }
+        }
+    }
 }
 
 # Slack of a pin in ps; a pin that no path reaches reads as a large number
@@ -231,7 +266,7 @@ proc ::ele_eco::repair {mode_name} {
     }
 }
 
-# extraction of a copy, in a session of its own (route_hold_extract.tcl)
+# Extraction of a copy, in a session of its own (route_hold_extract.tcl)
 set ::ele_eco::copy $::env(RESULTS_DIR)/5_2_route_eco_copy.odb
 write_db $::ele_eco::copy
 set ::ele_eco::openroad openroad
@@ -240,17 +275,46 @@ exec env ELE_ECO_DB=$::ele_eco::copy ELE_ECO_SPEF=$::ele_eco::spef \
     $::ele_eco::openroad -no_init -no_splash -exit -threads 1 \
     $::env(ELE_FLOW)/scripts/route_hold_extract.tcl \
     > $::env(RESULTS_DIR)/5_2_route_eco_extract.log 2>@1
+
+# Each mode at each corner in a session of its own, four at a time. A
+# pipeline's close waits for its session and fails on its exit status.
+set ::ele_eco::sessions {}
+foreach ::ele_eco::m $::ele_eco::modes {
+    foreach ::ele_eco::c $::ele_eco::corners {
+        set ::ele_eco::scene ${::ele_eco::m}_$::ele_eco::c
+        lappend ::ele_eco::sessions $::ele_eco::scene [open |[list env ELE_ECO_DB=$::ele_eco::copy \
+            ELE_ECO_SPEF=$::ele_eco::spef ELE_ECO_MODE=$::ele_eco::m ELE_ECO_CORNER=$::ele_eco::c \
+            ELE_ECO_SDC=$::env(RESULTS_DIR)/5_2_route_eco_$::ele_eco::scene.sdc \
+            $::ele_eco::openroad -no_init -no_splash -exit -threads 1 \
+            $::env(ELE_FLOW)/scripts/route_hold_constraints.tcl \
+            > $::env(RESULTS_DIR)/5_2_route_eco_$::ele_eco::scene.log 2>@1] w]
+    }
+}
+foreach {::ele_eco::scene ::ele_eco::channel} $::ele_eco::sessions {
+    if {[catch {close $::ele_eco::channel} ::ele_eco::message]} {
+        error "the $::ele_eco::scene constraints session failed ($::ele_eco::message), see 5_2_route_eco_$::ele_eco::scene.log"
+    }
+}
+foreach ::ele_eco::m $::ele_eco::modes {
+    foreach ::ele_eco::c $::ele_eco::corners {
+        set ::ele_eco::scene ${::ele_eco::m}_$::ele_eco::c
+        set ::ele_eco::log [open $::env(RESULTS_DIR)/5_2_route_eco_$::ele_eco::scene.log]
+        set ::ele_eco::text [read $::ele_eco::log]
+        close $::ele_eco::log
+        if {![regexp -line {^worst max } $::ele_eco::text]} {
+            error "the $::ele_eco::scene constraints session did not finish, see 5_2_route_eco_$::ele_eco::scene.log"
+        }
+        puts "ECO $::ele_eco::scene: [join [regexp -all -inline -line {^(?:reference|worst) .*$} $::ele_eco::text] {; }]"
+    }
+}
 file delete $::ele_eco::copy
 
-foreach ::ele_eco::m {func shift} {
-    ::ele_eco::mode $::ele_eco::m
-    ::ele_eco::report "$::ele_eco::m, extracted, before the threshold voltage swaps"
-    ::ele_eco::repair $::ele_eco::m
-    ::ele_eco::hasten_sram_clocks $::ele_eco::m
-    ::ele_eco::report "$::ele_eco::m, after the threshold voltage swaps"
-}
+::ele_eco::load
+::ele_eco::report "extracted, before the threshold voltage swaps"
+::ele_eco::endpoints before
+::ele_eco::repair all
+::ele_eco::hasten_sram_clocks all
+::ele_eco::report "after the threshold voltage swaps"
+::ele_eco::endpoints after
 puts "ECO: $::ele_eco::swaps data path cells one threshold voltage step slower,\
       $::ele_eco::hastened SRAM clock cells one step faster"
-# back to the flow's own constraints, which the steps after this one read
-::ele_eco::mode func
-::ele_eco::report "func, at the end of the step"

@@ -14,7 +14,7 @@ view_session = $(1) > $(VIEWS)/work/$(2).log 2>&1 || { tail -20 $(VIEWS)/work/$(
 OPENROAD_VIEW = openroad -no_init -no_splash -threads 1 -exit
 STA_VIEW      = sta -no_init -threads 1 -exit
 
-.PHONY: views check-views
+.PHONY: views check-views test-check-views
 
 # Every view is written afresh from the final database, sessions running
 # NUM_CORES at a time, each on one thread
@@ -53,3 +53,8 @@ $(VIEWS)/ele_%.lib: $(VIEWS)/ele_func_%.sdc
 
 check-views:
 	python3 scripts/check_views.py --views $(VIEWS) --results $(RESULTS) --threads $(NUM_CORES)
+
+# The FF clock-to-output items against deliberately bad models and flat
+# figures, from the views and flat timing of an earlier check-views
+test-check-views:
+	python3 scripts/views/test_check_views.py $(VIEWS)

@@ -28,6 +28,10 @@ MODEL_TOLERANCE_PS = 5.0
 SDC_TOLERANCE_PS = 1.0
 GRID_UM = 0.0005
 
+# Clock-to-output figure of each model: the latest path's serves setup at
+# the top, the earliest path's serves hold
+CLOCK_TO_OUTPUT = {"SS": "latest", "FF": "earliest"}
+
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 STRAP_LAYERS = ["M8", "M9"]
 PHYSICAL_CLASSES = ("TAPCELL", "FILLER", "DECAP")
@@ -449,7 +453,10 @@ def check_sdc(report, results, work, views, mode, corner):
 
 
 def read_flat(lines):
-    flat = {"ports": {}, "arcs": {}, "unloaded": {}, "tree": {}, "load": None}
+    flat = {"ports": {}, "arcs": {}, "tree": {}, "load": None,
+            "output": {"latest": {}, "earliest": {}}, "unloaded": {"latest": {}, "earliest": {}}}
+    figures = {"output": ("output", "latest"), "earliest": ("output", "earliest"),
+               "unloaded": ("unloaded", "latest"), "unloaded_earliest": ("unloaded", "earliest")}
     for line in lines:
         words = line.split()
         if not words:
@@ -458,14 +465,23 @@ def read_flat(lines):
             flat["ports"][words[1]] = words[2]
         elif words[0] == "load":
             flat["load"] = float(words[1])
-        elif words[0] in ("setup", "hold", "output"):
+        elif words[0] in ("setup", "hold"):
             flat["arcs"][(words[1], words[0], words[2], words[3])] = float(words[4])
-        elif words[0] == "unloaded":
-            flat["unloaded"][(words[1], "output", words[2], words[3])] = float(words[4])
+        elif words[0] in figures:
+            if len(words) != 5:
+                raise CheckError(f"flat timing: cannot read '{line}'")
+            key = (words[1], "output", words[2], words[3])
+            load, figure = figures[words[0]]
+            flat[load][figure][key] = float(words[4])
+            if words[0] == "output":
+                flat["arcs"][key] = float(words[4])
         elif words[0] == "tree":
             flat["tree"][(words[1], words[2], words[3])] = (float(words[4]), words[5])
-    if flat["load"] is None or not flat["arcs"] or not flat["unloaded"] or not flat["tree"]:
-        raise CheckError("flat timing gave no load, arcs or insertion delays")
+    empty = [f"{load} {figure}" for load in ("output", "unloaded") for figure, values in flat[load].items()
+             if not values]
+    if flat["load"] is None or not flat["arcs"] or not flat["tree"] or empty:
+        raise CheckError("flat timing gave no load, arcs or insertion delays"
+                         + (f", and no {', '.join(empty)} clock-to-output" if empty else ""))
     return flat
 
 
@@ -521,6 +537,11 @@ def check_model(report, results, views, corner, lef_pins, netlist_ports):
     report.item(f"model {corner} header", "estimates" in header and "typical only" in header,
                 "states that arcs resting on the typical-only SRAM views are estimates"
                 if "estimates" in header else "no statement on the SRAM views")
+    figure = CLOCK_TO_OUTPUT[corner]
+    statement = f"At {corner} it is the {figure} path's"
+    report.item(f"model {corner} clock-to-output statement", statement in header,
+                f"the header says '{statement}'" if statement in header
+                else f"the header does not say '{statement}'")
     sdc = (views / "work" / f"ele_func_{corner}_model.sdc").read_text()
     driving = [line for line in sdc.splitlines() if line.strip().startswith("set_driving_cell")]
     report.item(f"model {corner} constraints", not driving, "written from an SDC without set_driving_cell"
@@ -536,13 +557,14 @@ def check_model(report, results, views, corner, lef_pins, netlist_ports):
 
     flat = read_flat(lines_of(results, f"flat_{corner}"))
     arcs, tree = model_arcs(pins, flat["load"])
-    unloaded, _ = model_arcs(pins, 0.0)
     report.item(f"model {corner} arcs", set(arcs) == set(flat["arcs"]),
                 f"{len(arcs)} in the model, {len(flat['arcs'])} in flat timing"
                 + ("" if set(arcs) == set(flat["arcs"]) else
                    f", only in one: {sorted(set(arcs) ^ set(flat['arcs']))[:4]}"))
     worst = 0.0
     for name in sorted(pins):
+        if directions[name] == "output":
+            continue
         keys = sorted(key for key in set(arcs) | set(flat["arcs"]) if key[0] == name)
         if not keys:
             report.item(f"model {corner} {name}", True, "no arc in the model and no timed path in flat timing")
@@ -550,21 +572,20 @@ def check_model(report, results, views, corner, lef_pins, netlist_ports):
         parts = []
         ok = True
         for key in keys:
-            pairs = [("", arcs.get(key), flat["arcs"].get(key))]
-            if key[1] == "output":
-                pairs.append((" unloaded", unloaded.get(key), flat["unloaded"].get(key)))
-            for label, model_value, flat_value in pairs:
-                if model_value is None or flat_value is None:
-                    ok = False
-                    parts.append(f"{key[1]} {key[3]}{label} "
-                                 f"{'missing in the model' if model_value is None else 'not in flat timing'}")
-                    continue
-                difference = model_value - flat_value
-                worst = max(worst, abs(difference))
-                if abs(difference) > MODEL_TOLERANCE_PS:
-                    ok = False
-                parts.append(f"{key[1]} {key[3]}{label} {model_value:.1f}/{flat_value:.1f}")
+            model_value = arcs.get(key)
+            flat_value = flat["arcs"].get(key)
+            if model_value is None or flat_value is None:
+                ok = False
+                parts.append(f"{key[1]} {key[3]} "
+                             f"{'missing in the model' if model_value is None else 'not in flat timing'}")
+                continue
+            difference = model_value - flat_value
+            worst = max(worst, abs(difference))
+            if abs(difference) > MODEL_TOLERANCE_PS:
+                ok = False
+            parts.append(f"{key[1]} {key[3]} {model_value:.1f}/{flat_value:.1f}")
         report.item(f"model {corner} {name}", ok, f"model/flat ps, {', '.join(parts)}")
+    worst = max(worst, check_clock_to_output(report, corner, pins, flat))
     for key in sorted(set(tree) | set(flat["tree"])):
         model_value = tree.get(key)
         flat_value, pin = flat["tree"].get(key, (None, ""))
@@ -574,6 +595,58 @@ def check_model(report, results, views, corner, lef_pins, netlist_ports):
                     f"flat {flat_value if flat_value is None else f'{flat_value:.1f}'} ps at {pin}")
     report.item(f"model {corner} largest difference", worst <= MODEL_TOLERANCE_PS,
                 f"{worst:.2f} ps against {MODEL_TOLERANCE_PS} ps")
+
+
+def check_clock_to_output(report, corner, pins, flat):
+    """Each output's clock-to-output arcs against the flat figure its model carries; returns the worst difference."""
+    figure = CLOCK_TO_OUTPUT[corner]
+    loaded, _ = model_arcs(pins, flat["load"])
+    unloaded, _ = model_arcs(pins, 0.0)
+    models = {"output": loaded, "unloaded": unloaded}
+    outputs = sorted({name for name, pin in pins.items() if pin.attributes.get("direction") == "output"}
+                     | {name for name, direction in flat["ports"].items() if direction == "output"})
+    known = set(loaded) | set(unloaded) | {key for load in models for values in flat[load].values() for key in values}
+    worst = (0.0, "")
+    failed = []
+    timed = 0
+    ahead = []
+    for name in outputs:
+        keys = sorted(key for key in known if key[0] == name and key[1] == "output")
+        if not keys:
+            report.item(f"model {corner} {name}", True, "no arc in the model and no timed path in flat timing")
+            continue
+        timed += 1
+        parts = []
+        ok = True
+        for key in keys:
+            latest = flat["output"]["latest"].get(key)
+            earliest = flat["output"]["earliest"].get(key)
+            if latest is not None and earliest is not None and latest - earliest > MODEL_TOLERANCE_PS:
+                ahead.append((latest - earliest, f"{name} {key[3]}"))
+            for load, label in (("output", ""), ("unloaded", " unloaded")):
+                model_value = models[load].get(key)
+                flat_value = flat[load][figure].get(key)
+                if model_value is None or flat_value is None:
+                    ok = False
+                    parts.append(f"{key[3]}{label} "
+                                 f"{'missing in the model' if model_value is None else f'no {figure} in flat timing'}")
+                    continue
+                difference = model_value - flat_value
+                if abs(difference) > worst[0]:
+                    worst = (abs(difference), f"{name} {key[3]}{label}")
+                if abs(difference) > MODEL_TOLERANCE_PS:
+                    ok = False
+                parts.append(f"{key[3]}{label} {model_value:.1f}/{flat_value:.1f}")
+        if not ok:
+            failed.append(name)
+        report.item(f"model {corner} {name}", ok, f"clock-to-output model/flat {figure} ps, {', '.join(parts)}")
+    ahead.sort(reverse=True)
+    report.item(f"model {corner} clock-to-output {figure}", timed > 0 and not failed,
+                f"{timed} of {len(outputs)} outputs timed, worst {worst[0]:.2f} ps ({worst[1] or 'none'})"
+                + (f", outside {MODEL_TOLERANCE_PS} ps: {' '.join(failed[:8])}" if failed else "")
+                + f", {len(ahead)} output edges with the earliest path over {MODEL_TOLERANCE_PS} ps ahead of the latest"
+                + (f", most {ahead[0][0]:.1f} ps ({ahead[0][1]})" if ahead else ""))
+    return worst[0]
 
 
 def main():

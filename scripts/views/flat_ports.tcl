@@ -71,6 +71,25 @@ proc requirement {path_end} {
     return [list hold [expr {$latency - $data + $margin}]]
 }
 
+# Latest and earliest arrival at every output from one clock, a line for
+# each that exists
+proc clock_to_output {clock outputs latest earliest} {
+    set clock_port [get_full_name [get_property $clock sources]]
+    foreach port $outputs {
+        set name [get_full_name $port]
+        foreach edge {rise fall} {
+            foreach label [list $latest $earliest] path_delay {max min} {
+                set path_ends [find_timing_paths -from $clock -${edge}_to $port -path_delay $path_delay \
+                                   -group_path_count 1]
+                if {[llength $path_ends]} {
+                    puts [format "%s %s %s %s %.3f" $label $name $clock_port $edge \
+                              [picoseconds [[lindex $path_ends 0] data_arrival_time]]]
+                }
+            }
+        }
+    }
+}
+
 foreach clock [all_clocks] {
     set clock_port [get_full_name [get_property $clock sources]]
     set_input_delay 0 -clock $clock $inputs
@@ -90,17 +109,6 @@ foreach clock [all_clocks] {
             }
             dict for {check value} $worst {
                 puts [format "%s %s %s %s %.3f" $check $name $clock_port $edge $value]
-            }
-        }
-    }
-
-    # Clock to output, latest arrival
-    foreach port $outputs {
-        set name [get_full_name $port]
-        foreach edge {rise fall} {
-            set path_ends [find_timing_paths -from $clock -${edge}_to $port -path_delay max -group_path_count 1]
-            if {[llength $path_ends]} {
-                puts [format "output %s %s %s %.3f" $name $clock_port $edge [picoseconds [[lindex $path_ends 0] data_arrival_time]]]
             }
         }
     }
@@ -128,7 +136,9 @@ foreach clock [all_clocks] {
         puts [format "tree %s max %s %.3f %s" $clock_port $edge [expr {[lindex $latest 0] - $offset}] [lindex $latest 1]]
     }
 
+    # Clock to output from the registers alone, as in the model
     unset_input_delay -clock $clock $inputs
+    clock_to_output $clock $outputs output earliest
     unset_output_delay -clock $clock $outputs
 }
 
@@ -138,17 +148,8 @@ foreach clock [all_clocks] {
 set_load 0 $outputs
 read_spef $::env(VIEWS_SPEF)
 foreach clock [all_clocks] {
-    set clock_port [get_full_name [get_property $clock sources]]
     set_output_delay 0 -clock $clock $outputs
-    foreach port $outputs {
-        set name [get_full_name $port]
-        foreach edge {rise fall} {
-            set path_ends [find_timing_paths -from $clock -${edge}_to $port -path_delay max -group_path_count 1]
-            if {[llength $path_ends]} {
-                puts [format "unloaded %s %s %s %.3f" $name $clock_port $edge [picoseconds [[lindex $path_ends 0] data_arrival_time]]]
-            }
-        }
-    }
+    clock_to_output $clock $outputs unloaded unloaded_earliest
     unset_output_delay -clock $clock $outputs
 }
 puts "done"

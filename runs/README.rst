@@ -196,6 +196,28 @@ clock tree. Overflow, DRC and routed figures follow from global routing on.
      - 83,766
      - 11,686
      - ``release_run_17.rst``
+   * - 18
+     - ebffbc3
+     - post-route hold step reading each mode at each corner as sign-off does, on run 17's routed database; views with the FF clock-to-output from the earliest path
+     - +46.0 (func), +247.2 (shift)
+     - 0
+     - +3.2 read as sign-off (80 of 80 endpoints within 1 ps), +6.6 after 27 swaps (shift, FF)
+     - 
+     - 
+     - 83,766
+     - 
+     - ``hold_trials.rst``
+   * - 19
+     - bfa5370
+     - clock tree, shift hold repair and global routing from run 17's placement, with the gated registers clocked in shift and SRAM clock pin margin at global routing
+     - +11.5 (estimate)
+     - 0
+     - 15.0 (shift repair), 478 hold buffers at global routing
+     - 0
+     - n/a
+     - 
+     - 
+     - ``hold_trials.rst``
 
 Figures marked * count every cell on a row, taps included, as the early
 sign-off run or the detailed placer reported them.

@@ -41,11 +41,21 @@ cts:
 grt: cts
 	$(ORFS) grt
 
-route: cts
-	$(ORFS) route
+# Detailed routing, then the hold step on the routed database in a session
+# of its own, and the hold step's log
+ROUTED     = $(abspath $(FLOW_BUILD))/results/asap7/ele/base/5_2_route.odb
+ROUTE_HOLD = $(RESULTS)/5_2_route_hold.done
+ROUTE_LOG  = $(FLOW_BUILD)/logs/asap7/ele/base/5_2_route_hold.log
 
-# Through detailed routing, fill, the final report and the GDS
-finish: cts
+route: cts
+	$(ORFS) $(ROUTED)
+	@if [ ! -f $(ROUTE_HOLD) ] || [ $(RESULTS)/5_2_route.odb -nt $(ROUTE_HOLD) ]; then \
+	    $(ORFS) run RUN_SCRIPT=flow/scripts/route_hold.tcl RUN_LOG_NAME_STEM=5_2_route_hold && \
+	    touch $(ROUTE_HOLD); \
+	fi
+
+# Through fill, the final report and the GDS
+finish: route
 	$(ORFS) finish
 
 # Placement gate for CI: the flow through placement, then the checks on the
@@ -111,8 +121,6 @@ figures:
 own-checks: scan-shift scan-capture reset-xsim figures
 
 # The post-route hold step's worst endpoints against the sign-off run's slack
-ROUTE_LOG = $(FLOW_BUILD)/logs/asap7/ele/base/5_2_route.log
-
 hold-step-correlation:
 	python3 scripts/hold_step_correlation.py $(ROUTE_LOG) $(SIGNOFF_OUT)
 

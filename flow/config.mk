@@ -91,11 +91,11 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL  = $(ELE_FLOW)/scripts/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ELE_FLOW)/scripts/grt_post.tcl
 
-# Hold repaired once more after detailed routing, on extracted parasitics
-# with each mode at each corner read as sign-off reads it, by threshold
-# voltage swaps that leave the routing as it is (run 14: hold at FF 9.0 ps
-# short on SRAM write data pins once extracted)
-export POST_DETAIL_ROUTE_TCL = $(ELE_FLOW)/scripts/route_hold_eco.tcl
+# Hold repaired once more after detailed routing (route_hold.tcl, in a
+# session of its own), on extracted parasitics with each mode at each corner
+# read as sign-off reads it, by threshold voltage swaps that leave the
+# routing as it is (run 14: hold at FF 9.0 ps short on SRAM write data pins
+# once extracted)
 export ELE_ECO_HOLD_MARGIN   = 15
 export ELE_ECO_SETUP_FLOOR   = $(SETUP_SLACK_MARGIN)
 

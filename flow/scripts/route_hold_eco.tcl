@@ -1,5 +1,5 @@
 # Hold repair on the routed design with extracted parasitics, by threshold
-# voltage only (POST_DETAIL_ROUTE_TCL, inside the detailed routing step)
+# voltage only (sourced by route_hold.tcl)
 #
 # The flow repairs hold before detailed routing on estimated parasitics. In
 # run 14 the tile bank 0 write data pins, fed by the tile port's registers
@@ -26,10 +26,9 @@
 # paths can be slowed further. The log lists every endpoint left under the
 # margin.
 #
-# The hook is sourced inside a procedure: shared state lives in ::ele_eco.
-# The routing step erases the flow variables of other stages, such as
-# SETUP_SLACK_MARGIN, before this hook runs: its settings have names of
-# their own.
+# Shared state lives in ::ele_eco. The step's settings have names of their
+# own, since the flow sets SETUP_SLACK_MARGIN and the like only for the
+# stages that use them.
 
 namespace eval ::ele_eco {
     variable block [ord::get_db_block]

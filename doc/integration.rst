@@ -48,6 +48,31 @@ register ring  clk_ring      1.6 ns
 needs no timing relation between them. Both resets are asynchronous inputs
 and are synchronised inside.
 
+Hold margin inside the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing at a top has read hold inside a block 4 to 6 ps worse than the
+block's own sign-off, so the block keeps at least 6 ps of hold in every mode
+and corner. The table gives the worst hold slack of the block's sign-off
+(register and input paths; outputs are judged at the top's receivers):
+
+====== ====== ========================== ==========================
+Mode   Corner Release 1.1 (run 17)       Run 21 (commit e74c8b1)
+====== ====== ========================== ==========================
+func   SS     +25.5 ps                   +31.3 ps
+func   TT     +20.1 ps                   +22.2 ps
+func   FF     +8.0 ps                    +10.7 ps
+shift  SS     +25.5 ps                   +31.3 ps
+shift  TT     +14.4 ps                   +22.2 ps
+shift  FF     +3.2 ps                    +10.7 ps
+====== ====== ========================== ==========================
+
+Release 1.1 leaves only 3.2 ps on ``rst_core_n`` into its synchroniser in
+``shift`` at FF, so a top that times the released block flat should expect
+a hold miss there unless its own reset path adds delay. Run 21 is built
+from the code of the next release and passes sign-off, but it is not a
+release: its views are not handed off.
+
 Rules for the SoC
 -----------------
 
@@ -227,9 +252,22 @@ clk_ring  FF     69.0           78.6
 ========= ====== ============== ==============
 
 ``write_timing_model`` sets the SDC's derates aside, so the arcs carry no
-OCV and the top applies its own. Each output has one clock-to-output delay,
-the latest, so hold at the top's receivers is read against the slowest path
-out of the block. Every data port meets a register before any SRAM, so no
+OCV and the top applies its own. Each output has one clock-to-output delay.
+In the SS model it is the latest path's, for setup at the top. In the FF
+model written by the current flow it is the earliest path's, for hold at
+the top's receivers. The FF model of release 1.1 still carries the latest
+path's, which is up to 20.4 ps later than flat timing's earliest
+(``scan_out[1]``, falling), 9.7 to 10.8 ps on ``score_data`` and 6.2 to
+6.8 ps on ``ring_out_data``. A top that reads hold from release 1.1's FF
+model must allow for that difference at its receivers.
+``write_timing_model`` gives only the latest, so the FF model's
+``cell_rise`` and ``cell_fall`` tables are moved by earliest less latest of
+their output and edge, timed at the SDC's 5 fF load, and its transition
+tables are left as written. The FF model is therefore optimistic for setup,
+which the top reads from the SS model. Even an output launched by one
+register leaves the block earlier under min analysis than under max, since
+every stage is faster: ``score_valid`` takes 248.4 ps on its latest path and
+238.5 ps on its earliest at FF (release 1.1's final database). Every data port meets a register before any SRAM, so no
 setup, hold or clock-to-output arc runs through an SRAM. The insertion
 delays include the SRAM clock pins, whose views are typical only, so the
 models are estimates where they rest on them, as each model's header
@@ -260,8 +298,9 @@ SDC                 the flow SDC's worst setup and hold within 1 ps, and its
 Timing models       flat timing at the same corner with the same SDC and no
                     derate, as in the model, for every port's setup and hold
                     requirement, every clock-to-output delay with the SDC's
-                    5 fF and with no load, and the insertion delays, each
-                    within 5 ps. The pins must equal the abstract's and the
+                    5 fF and with no load (the latest path at SS, the
+                    earliest at FF), and the insertion delays, each within
+                    5 ps. The pins must equal the abstract's and the
                     netlist's, and the nominal voltage and temperature the
                     corner's.
 =================== ===========================================================
@@ -270,6 +309,10 @@ The 5 ps tolerance is 0.5% of the ``clk_core`` period and a sixth of its
 setup uncertainty. It still shows the 25 ps of a clock port's driver, or a
 model written at the wrong corner. The check fails, as it should, on a model
 with one setup arc moved by 30 ps, and on an abstract with one pin removed.
+``make test-check-views`` feeds the clock-to-output items of the FF model a
+model as ``write_timing_model`` leaves it (the latest path), one output moved
+20 ps later, and flat figures with an earliest line missing or unreadable,
+and sees each fail.
 
 On release 1.0 (run 10, commit e524302) the check passed all 693 items,
 and on release 1.1 (run 17, commit 38a1a0c) all 693 again, the largest
@@ -283,7 +326,6 @@ flat timing (not broken out for release 1.1, whose models are within 0.56 ps
 of flat timing on every item).
 
 The check does not compare the SPEF with the layout beyond its net count,
-reads no hold figure of the outputs from the models, and runs no LVS or DRC
-on the views. The abstract is read by OpenROAD, but no top has been built
+and runs no LVS or DRC on the views. The abstract is read by OpenROAD, but no top has been built
 on it yet.
 

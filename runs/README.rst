@@ -218,6 +218,28 @@ clock tree. Overflow, DRC and routed figures follow from global routing on.
      - 
      - 
      - ``hold_trials.rst``
+   * - 20
+     - a327b8a
+     - clean checkout (``make release-check``) with every fix of runs 18 and 19; detailed routing clean, then the hold step crashed in the routing session (signal 11) and the routed database was lost
+     - +46.4 (func, the step's reading)
+     - 
+     - +8.0 before any swap (the step's reading, every mode and corner)
+     - 0
+     - 0 (router)
+     - 
+     - 
+     - ``release_run_20.rst``
+   * - 21
+     - e74c8b1
+     - run 20's clone resumed at detailed routing, with the hold step in a session of its own; ``SIGNOFF PASS``, not a release run
+     - +46.4 (func), +243.0 (shift)
+     - 0
+     - +10.7 (func and shift, FF); +22.2 TT, +31.3 SS
+     - 0
+     - 0
+     - 84,097
+     - 11,711
+     - ``release_run_20.rst``
 
 Figures marked * count every cell on a row, taps included, as the early
 sign-off run or the detailed placer reported them.
@@ -252,7 +274,16 @@ routing session rewrote the wires, and routing, DRC and LVS fail (fixed in
 commit e7c1f50). Run 16, a resumption of run 15 at that commit, was stopped
 during detailed routing and decided nothing. Run 17 is the first run of
 every stage at one commit since run 14 and the release run of 1.1: it passes
-sign-off, with routing, DRC and LVS clean after the hold step.
+sign-off, with routing, DRC and LVS clean after the hold step. Runs 18 and
+19 are trials on run 17's databases for more hold margin: the hold step
+reading each mode at each corner as sign-off does, the gated registers
+clocked in ``shift``, and extra hold margin at the SRAM clock pins for the
+repair at global routing. Run 20 is the release run with those fixes; its
+hold step crashed inside the detailed routing session and took the routed
+database with it. Run 21 resumed run 20's clone at detailed routing with the
+step in a session of its own and passes sign-off with hold at +10.7 ps or
+more in every mode and corner, but a release needs one clean run of every
+stage, which is still to come.
 
 RTL freeze
 ----------

@@ -47,8 +47,22 @@ ends `SIGNOFF PASS ele: 29 passed` as well.
   budget, from the ungated register tree, after three attempts; they are
   listed in `signoff/pending`, and `make signoff` ends with an error from
   `make figures` for them alone. Three mutants survive, listed with their
-  reasons. The hold margin is thin against the 4 to 6 ps by which flat timing
-  at a top can read hold worse.
+  reasons. The hold margin of release 1.1 is thin against the 4 to 6 ps by
+  which flat timing at a top can read hold worse.
+
+**Release 1.2 is in progress and not yet built.** Since release 1.1 the
+flow reads `shift` with the gated registers clocked and the port budgets
+after the clock nets' estimate, adds hold margin at the SRAM clock pins for
+the repair at global routing, and runs the post-route hold step in a session
+of its own with each mode at each corner read as sign-off reads it (its
+worst 20 endpoints of each mode equal sign-off's within 1 ps on run 17's
+database). The FF timing model now carries the earliest clock-to-output,
+for hold at the top. Run 21 (`runs/release_run_20.rst`), run 20's clone
+resumed at detailed routing at commit e74c8b1 after the hold step crashed
+inside the routing session, ends `SIGNOFF PASS ele: 29 passed` with hold at
++10.7 ps or more in every mode and corner and setup at SS +46.4 ps in
+`func`. It is not a release run, and the release needs one clean `make
+release-check` of that code.
 
 Release 1.0 (run 10, commit e524302) was not signed off; release 1.1
 replaces it. Every figure below is from run 17 at commit 38a1a0c, from its
@@ -61,6 +75,9 @@ buffer count by class (run 13, commit 78fc492).
 | clk_core setup at SS, func | 0 or more | +46.0 ps (FF +203.0, TT +157.6) | sign-off, run 17, 38a1a0c |
 | Setup at SS, shift | 0 or more | +247.2 ps | sign-off, run 17, 38a1a0c |
 | Hold, every mode and corner | 0 or more | +3.2 ps worst (shift, FF, `rst_core_n` synchroniser); func +8.0 ps at FF (tile bank 0 write data) | sign-off, run 17, 38a1a0c |
+| Hold margin left for flat timing at a top | +6 ps or more, every mode and corner | release 1.1: +3.2 ps (open); run 21, not a release: +10.7 ps at FF, +22.2 ps at TT, +31.3 ps at SS, in both modes | sign-off, run 17, 38a1a0c; run 21, e74c8b1 |
+| Post-route hold step against sign-off | worst 20 endpoints of each mode within 1 ps | 80 of 80 on run 17's routed database | `scripts/hold_step_correlation.py`, run 18, ebffbc3 |
+| FF timing model's clock-to-output against flat timing's earliest | within 5 ps | release 1.1: up to 20.4 ps later (`scan_out[1]`); the current writer within 0.56 ps on run 17's database | views of run 18, a327b8a |
 | Clock slew | sign-off limit | 25.4 ps worst | sign-off, run 17, 38a1a0c |
 | Signal slew, capacitance | Liberty and SDC limits | pass (electrical 13 of 13) | sign-off, run 17, 38a1a0c |
 | Port budgets, constraints, crossings | sign-off | pass (port skew 17.7 ps) | sign-off, run 17, 38a1a0c |
@@ -92,12 +109,15 @@ hold step and power grid scripts; the supply landing pattern; sign-off of the
 whole level (run 17); clock slew, the hold buffer count, the frozen outline,
 the clock insertion delay; gate-level simulation of the final netlist; the
 view writers and their check; the scan capture simulation (design review
-S3); our own checks, each seen to fail once on a bad input.
+S3); our own checks, each seen to fail once on a bad input; the post-route
+hold step reading as sign-off reads (run 18) and the FF model's
+clock-to-output from the earliest path, both in the code of release 1.2.
 
 Open (`signoff/pending`): the clk_core register skew at SS and the unshared
 clock variation, from the ungated register tree, after three attempts; three
 mutants that survive the bench without changing any port, with their
-reasons.
+reasons. Open outside it: release 1.2's clean `make release-check`, whose
+code run 21 built from detailed routing on.
 
 ## Hand-off views
 
@@ -140,16 +160,19 @@ It checks the generated cases against the model, runs `signoff run
 signoff/ele.toml --only lock,design,bench,mutants,coverage`, takes the design
 through detailed placement with the placement gate and the floorplan and scan
 check (`make ci-place`), and runs `signoff run --early` on the placed
-database. A CI run from a clean clone with an empty home folder took 13 minutes on four threads at commit 078905d, 39 minutes at commit e524302 while a detailed route ran beside it, 39 minutes at commit 7c8cce6 beside run 14's placement and tree stages, 41 minutes at commit 2bcad4c beside run 15's detailed routing, 43 minutes at commit 7fcf484 beside run 15's own checks and views, 40 minutes at commit 38a1a0c beside run 17's first stages, and 40 minutes at commit fa0f20e beside run 17's further sign-off runs.
+database. A CI run from a clean clone with an empty home folder took 13 minutes on four threads at commit 078905d, 39 minutes at commit e524302 while a detailed route ran beside it, 39 minutes at commit 7c8cce6 beside run 14's placement and tree stages, 41 minutes at commit 2bcad4c beside run 15's detailed routing, 43 minutes at commit 7fcf484 beside run 15's own checks and views, 40 minutes at commit 38a1a0c beside run 17's first stages, 40 minutes at commit fa0f20e beside run 17's further sign-off runs, 29 minutes at commit a327b8a beside run 20's first stages, and 30 minutes at commit e74c8b1 beside run 21's detailed routing.
 
 The whole build is
 
     make signoff
 
-which runs the flow to GDS (`make finish`; detailed routing ends with the
-hold step on extracted parasitics), then `signoff run
-signoff/ele.toml`, then our own checks (`make own-checks`), then the views
-(`make views`, `make check-views`). Our own checks are the scan shift
+which runs the flow to GDS (`make finish`; after detailed routing,
+`flow/scripts/route_hold.tcl` runs the hold step on extracted parasitics in
+a session of its own), then `signoff run signoff/ele.toml`, then our own
+checks (`make own-checks`), then the views (`make views`, `make
+check-views`, and `make test-check-views`, which sees the check fail on bad
+timing models), and last `make hold-step-correlation`, which holds the hold
+step's worst endpoints against the sign-off run's slack. Our own checks are the scan shift
 simulation through all sixteen chains (`scripts/scan_shift.py`), the scan
 capture simulation with stall and clock gate enable faults
 (`scripts/scan_capture.py`), the four-state reset simulation in Icarus on the

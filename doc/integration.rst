@@ -71,7 +71,11 @@ Release 1.1 leaves only 3.2 ps on ``rst_core_n`` into its synchroniser in
 ``shift`` at FF, so a top that times the released block flat should expect
 a hold miss there unless its own reset path adds delay. Run 21 is built
 from the code of the next release and passes sign-off, but it is not a
-release: its views are not handed off.
+release: its views are not handed off. Against release 1.1, its models move
+the latest ``clk_core`` insertion delay from 286.8 to 289.7 ps at SS and from
+185.5 to 191.8 ps at FF (now at tile bank 0's clock pin), and the port
+requirements at FF by 2 ps or less, except the ``rst_core_n`` setup
+requirement (-104.6 to -89.7 ps).
 
 Rules for the SoC
 -----------------

@@ -142,3 +142,94 @@ once, slack in ps.
    shift FF hold      10.7  load_data[36] -> u_load_port.input_data_q[36]$_DFF_P_/D
    shift FF hold      11.5  load_data[62] -> u_load_port.input_data_q[62]$_DFF_P_/D
    shift FF hold      11.7  load_data[11] -> u_load_port.input_data_q[11]$_DFF_P_/D
+
+Run 21: hold step against sign-off
+----------------------------------
+
+``make hold-step-correlation`` holds the step's worst 20 endpoints of each
+mode, after its swaps, against the sign-off run's slack at the same
+endpoints: ``PASS 80 of 80 endpoints within 1.0 ps of sign-off``, the
+largest difference 0.35 ps. The port registers' D pins read 0.16 ps lower in
+the step (``u_load_port.input_data_q[36]$_DFF_P_/D`` 10.55 against
+10.71 ps). Given the step's figures from before its swaps, the same script
+fails, as it should (``FAIL 40 of 80``).
+
+Run 21: own checks and views
+----------------------------
+
+.. code-block:: text
+
+   SCAN SHIFT PASS              16 chains, 8,507 scan flops
+   SCAN CAPTURE PASS
+   RESET XSIM PASS              RTL, synthesised and final netlists
+   SLVT share 6.61%, bound 32%: PASS
+   clk_core insertion delay at slow 330.3 ps, bound 350 ps: PASS
+   clk_core setup skew at slow without derates 34.0 ps, bound 25 ps: MISS
+   clk_core setup skew at fast without derates 19.0 ps, bound 25 ps: PASS
+   clk_core unshared clock variation at slow 28.2 ps, bound 15 ps: MISS
+   clk_core unshared clock variation at fast 17.2 ps, bound 15 ps: MISS
+   stall nets      +52 ps at SS (+505 at FF), 6,712 flops
+   broadcast nets  +145 ps at SS (+507 at FF), 538 flops
+   VIEWS CHECK PASS             697 passed, 0 failed; largest model difference 0.56 ps
+   TEST PASS                    (make test-check-views)
+
+``make signoff`` therefore ends with an error from ``make figures`` alone,
+for the three clock figures that stay listed in ``signoff/pending``. The FF
+model's clock-to-output tables were moved by up to 20.8 ps to the earliest
+path (``scan_out[1]``, falling). The block figures, stall figures and layout
+picture in ``runs/`` stay those of release 1.1, since run 21 is not a
+release.
+
+Against run 17
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 17 (release 1.1)
+     - Run 21
+   * - Sign-off
+     - ``SIGNOFF PASS``, 29 passed
+     - ``SIGNOFF PASS``, 29 passed
+   * - Worst hold, func at FF
+     - +8.0 ps (tile bank 0 write data)
+     - +10.7 ps (``load_data[36]``)
+   * - Worst hold, shift at FF
+     - +3.2 ps (``rst_core_n`` synchroniser)
+     - +10.7 ps (``load_data[36]``)
+   * - Worst hold at TT, func and shift
+     - +20.1 ps, +14.4 ps
+     - +22.2 ps, +22.2 ps
+   * - Worst hold at SS
+     - +25.5 ps
+     - +31.3 ps
+   * - Setup at SS, func and shift
+     - +46.0 ps, +247.2 ps
+     - +46.4 ps, +243.0 ps
+   * - Hold step before its swaps, worst hold at FF
+     - -9.0 ps (func), read two corners at once
+     - +8.0 ps, each mode at each corner as sign-off
+   * - Cells slowed by the hold step
+     - 624, and 2 SRAM clock cells faster
+     - 427
+   * - Placed cells, cell area
+     - 83,766, 11,686 um2
+     - 84,097, 11,711 um2
+   * - Utilisation, power, IR drop
+     - 56.2%, 67.3 mW, 1.92%
+     - 56.3%, 67.3 mW, 1.92%
+   * - Clock slew, port skew
+     - 25.4 ps, 17.7 ps
+     - 25.0 ps, 17.3 ps
+   * - clk_core insertion delay at SS (model, earliest to latest)
+     - 234.5 to 286.8 ps
+     - 234.4 to 289.7 ps (latest at tile bank 0's clock pin)
+   * - clk_core insertion delay at FF (model)
+     - 146.0 to 185.5 ps
+     - 146.0 to 191.8 ps
+
+Not checked: run 21 is not a clean run of every stage, so it is not a
+release, and ``signoff run --release`` was not run on it. The record check
+passed against run 17's recorded figures (16 of 16), and
+``runs/signoff.csv`` still holds run 17's.

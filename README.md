@@ -67,7 +67,9 @@ release-check` of that code.
 Release 1.0 (run 10, commit e524302) was not signed off; release 1.1
 replaces it. Every figure below is from run 17 at commit 38a1a0c, from its
 sign-off run or from our scripts on its final database, except the hold
-buffer count by class (run 13, commit 78fc492).
+buffer count by class (run 13, commit 78fc492) and the three rows on the
+hold margin, the hold step and the FF model, which name their runs 18 and
+21 (not releases).
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |

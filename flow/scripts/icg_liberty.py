@@ -8,6 +8,7 @@ unclocked. We drop that condition in a copy under the build folder and print
 the library list to read, copies in place of the originals.
 """
 
+import os
 import re
 import sys
 from pathlib import Path
@@ -32,8 +33,12 @@ def main():
             sys.exit(f"icg_liberty.py: no clock gate falling arc condition in {path}")
         copy = folder / path.name
         if not copy.exists() or copy.read_text(errors="replace") != text:
+            # written under a name of its own and renamed, so that sessions
+            # running side by side never read a half-written copy
             folder.mkdir(parents=True, exist_ok=True)
-            copy.write_text(text)
+            partial = folder / f".{path.name}.{os.getpid()}"
+            partial.write_text(text)
+            os.replace(partial, copy)
         listed.append(str(copy))
     print(" ".join(listed))
 

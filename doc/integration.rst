@@ -57,25 +57,31 @@ and corner. The table gives the worst hold slack of the block's sign-off
 (register and input paths; outputs are judged at the top's receivers):
 
 ====== ====== ========================== ==========================
-Mode   Corner Release 1.1 (run 17)       Run 21 (commit e74c8b1)
+Mode   Corner Release 1.1 (run 17)       Release 1.2 (run 22)
 ====== ====== ========================== ==========================
-func   SS     +25.5 ps                   +31.3 ps
-func   TT     +20.1 ps                   +22.2 ps
+func   SS     +25.5 ps                   +31.7 ps
+func   TT     +20.1 ps                   +21.9 ps
 func   FF     +8.0 ps                    +10.7 ps
-shift  SS     +25.5 ps                   +31.3 ps
-shift  TT     +14.4 ps                   +22.2 ps
+shift  SS     +25.5 ps                   +31.7 ps
+shift  TT     +14.4 ps                   +21.9 ps
 shift  FF     +3.2 ps                    +10.7 ps
 ====== ====== ========================== ==========================
 
-Release 1.1 leaves only 3.2 ps on ``rst_core_n`` into its synchroniser in
-``shift`` at FF, so a top that times the released block flat should expect
-a hold miss there unless its own reset path adds delay. Run 21 is built
-from the code of the next release and passes sign-off, but it is not a
-release: its views are not handed off. Against release 1.1, its models move
-the latest ``clk_core`` insertion delay from 286.8 to 289.7 ps at SS and from
-185.5 to 191.8 ps at FF (now at tile bank 0's clock pin), and the port
-requirements at FF by 2 ps or less, except the ``rst_core_n`` setup
-requirement (-104.6 to -89.7 ps).
+Release 1.2 (commit 9c9ed06) leaves at least 10.7 ps everywhere; its worst
+paths at FF are the load and tile input ports into their first registers
+(``load_data[36]`` at 10.7 ps). Release 1.1 leaves only 3.2 ps on
+``rst_core_n`` into its synchroniser in ``shift`` at FF, so a top that times
+that release flat should expect a hold miss there unless its own reset path
+adds delay.
+
+Against release 1.1, the models of release 1.2 move the latest ``clk_core``
+insertion delay from 286.8 to 290.0 ps at SS and from 185.5 to 192.0 ps at
+FF (now at tile bank 0's clock pin), and the worst port requirement of each
+interface by 2.3 ps or less, except these (a positive change asks more of
+the top): at SS the hold requirement of ``ring_in_*`` by +9.2 ps (41.4 to
+50.6 ps), of ``load_*`` by -8.9 ps and of ``tile_*`` by -6.4 ps, and the
+``rst_core_n`` setup requirement from -145.6 to -109.9 ps at SS and from
+-104.6 to -90.0 ps at FF.
 
 Rules for the SoC
 -----------------
@@ -166,10 +172,10 @@ that:
 Netlists
 ~~~~~~~~
 
-``ele.v`` is the final gate-level netlist with its 83,772 logic cells and
-macros (release 1.1, run 17), for timing and equivalence. ``ele_lvs.v`` adds 4,694 taps, 47,907
-fillers and 65,413 decaps, and connects every one of its 201,786 instances
-to VDD and VSS, which are ports of the module.
+``ele.v`` is the final gate-level netlist with its 84,103 logic cells and
+macros (release 1.2, run 22), for timing and equivalence. ``ele_lvs.v`` adds
+4,694 taps, 48,082 fillers and 65,309 decaps, and connects every one of its
+202,188 instances to VDD and VSS, which are ports of the module.
 
 Parasitics
 ~~~~~~~~~~
@@ -201,14 +207,14 @@ instead of 5.8 ps, and a setup slack of 76.3 ps instead of 191.3 ps.
 ====== ====== ========= ============ ============ ============
 Mode   Corner Clock     Mean (ps)    Late (ps)    Early (ps)
 ====== ====== ========= ============ ============ ============
-func   SS     clk_core  284.11       308.46       259.76
-func   SS     clk_ring  138.09       150.35       125.46
-func   FF     clk_core  172.59       186.23       158.95
-func   FF     clk_ring  82.38        89.19        75.82
-shift  SS     clk_core  293.59       314.49       272.63
-shift  SS     clk_ring  140.46       150.95       129.46
-shift  FF     clk_core  181.99       195.99       168.10
-shift  FF     clk_ring  84.81        90.81        78.73
+func   SS     clk_core  284.21       309.94       258.48
+func   SS     clk_ring  138.26       150.71       125.67
+func   FF     clk_core  172.49       186.19       158.79
+func   FF     clk_ring  82.59        89.22        75.84
+shift  SS     clk_core  284.21       309.94       258.48
+shift  SS     clk_ring  138.26       150.71       125.67
+shift  FF     clk_core  172.49       186.19       158.79
+shift  FF     clk_ring  82.59        89.22        75.84
 ====== ====== ========= ============ ============ ============
 
 Read by OpenSTA on ``ele.v`` with the corner's SPEF, each hand-off SDC gives
@@ -218,19 +224,24 @@ that the flow SDC constrains:
 ====== ====== ================ ================ ================ ================
 Mode   Corner Setup, flow (ps) Setup, hand-off  Hold, flow (ps)  Hold, hand-off
 ====== ====== ================ ================ ================ ================
-func   SS     46.024           46.024           24.782           24.784
-func   FF     203.026          203.025          7.996            7.996
-shift  SS     861.804          861.804          37.656           37.654
-shift  FF     933.863          933.863          12.344           12.344
+func   SS     46.411           46.411           31.656           31.656
+func   FF     202.098          202.098          10.259           10.262
+shift  SS     244.594          244.594          31.656           31.656
+shift  FF     623.170          623.170          10.259           10.262
 ====== ====== ================ ================ ================ ================
 
-Note that these sessions read the stock ASAP7 libraries. Their clock gate
-passes no clock while its test enable is held high, so in shift 15,741
-endpoints behind the gates are untimed in both sessions alike, and the shift
-figures are not sign-off's (247.2 ps setup at SS, 3.2 ps hold at FF in
-run 17). The tables above are from the views of release 1.1 (run 17,
-commit 38a1a0c): the reference pins' arrivals from the comments of the
-hand-off SDCs, the slacks from ``make check-views``.
+These sessions read the sequential libraries as the flow and sign-off do,
+with the clock gate's falling arc mended, so that a gate whose test enable
+is held high still passes the clock. ``shift`` therefore times every
+register behind the gates and takes the same reference registers as
+``func``. In release 1.1 they read the kit's files unchanged: 15,741
+endpoints behind the gates were untimed in ``shift``, its reference arrival
+was that of the ungated registers alone (293.59 ps at SS against 284.11 ps
+in ``func``), and its figures were not sign-off's. The tables above are from
+the views of release 1.2 (run 22, commit 9c9ed06): the reference pins'
+arrivals from the comments of the hand-off SDCs, the slacks from ``make
+check-views``. These slacks are read on the views' own SPEF; sign-off reads
+hold at FF at 10.675 ps.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -244,21 +255,24 @@ every arc, so the model is written from a copy without
 
 The clock pins carry the block's insertion delay as ``min_clock_tree_path``
 and ``max_clock_tree_path``. The top balances its clock to these figures,
-rising edge, from the models of release 1.1 (run 17, commit 38a1a0c):
+rising edge, from the models of release 1.2 (run 22, commit 9c9ed06):
 
 ========= ====== ============== ==============
 Clock     Corner Earliest (ps)  Latest (ps)
 ========= ====== ============== ==============
-clk_core  SS     234.5          286.8
-clk_core  FF     146.0          185.5
-clk_ring  SS     107.6          124.3
-clk_ring  FF     69.0           78.6
+clk_core  SS     234.8          290.0
+clk_core  FF     146.1          192.0
+clk_ring  SS     107.8          124.2
+clk_ring  FF     69.2           78.5
 ========= ====== ============== ==============
+
+Release 1.1's models gave 234.5 to 286.8 ps and 146.0 to 185.5 ps for
+``clk_core``, and 107.6 to 124.3 ps and 69.0 to 78.6 ps for ``clk_ring``.
 
 ``write_timing_model`` sets the SDC's derates aside, so the arcs carry no
 OCV and the top applies its own. Each output has one clock-to-output delay.
 In the SS model it is the latest path's, for setup at the top. In the FF
-model written by the current flow it is the earliest path's, for hold at
+model of release 1.2 it is the earliest path's, for hold at
 the top's receivers. The FF model of release 1.1 still carries the latest
 path's, which is up to 20.4 ps later than flat timing's earliest
 (``scan_out[1]``, falling), 9.7 to 10.8 ps on ``score_data`` and 6.2 to
@@ -319,8 +333,13 @@ model as ``write_timing_model`` leaves it (the latest path), one output moved
 and sees each fail.
 
 On release 1.0 (run 10, commit e524302) the check passed all 693 items,
-and on release 1.1 (run 17, commit 38a1a0c) all 693 again, the largest
-difference of a model from flat timing 0.56 ps.
+on release 1.1 (run 17, commit 38a1a0c) all 693 again, the largest
+difference of a model from flat timing 0.56 ps, and on release 1.2 (run 22,
+commit 9c9ed06) all 697, with the FF model's clock-to-output compared with
+the earliest path, the largest difference again 0.56 ps. Release 1.2's FF
+model has its clock-to-output tables moved by up to 20.8 ps
+(``scan_out[1]``, falling), and ``make test-check-views`` passed on its
+views.
 On run 7 eleven outputs had missed by up to 14.3 ps, because their last
 buffers sat 60 to 150 um from their pins and ``write_timing_model`` builds
 an output's load table from its driving cell alone. The flow now places each

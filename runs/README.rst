@@ -240,6 +240,17 @@ clock tree. Overflow, DRC and routed figures follow from global routing on.
      - 84,097
      - 11,711
      - ``release_run_20.rst``
+   * - 22
+     - 9c9ed06
+     - release 1.2: clean checkout (``make release-check``), every stage from synthesis to the views on twelve threads; ``SIGNOFF PASS``, and with ``--release``
+     - +46.4 (func), +244.6 (shift)
+     - 0
+     - +10.7 (func and shift, FF); +21.9 TT, +31.7 SS
+     - 0
+     - 0
+     - 84,097
+     - 11,711
+     - ``release_run_22.rst``
 
 Figures marked * count every cell on a row, taps included, as the early
 sign-off run or the detailed placer reported them.
@@ -283,7 +294,10 @@ hold step crashed inside the detailed routing session and took the routed
 database with it. Run 21 resumed run 20's clone at detailed routing with the
 step in a session of its own and passes sign-off with hold at +10.7 ps or
 more in every mode and corner, but a release needs one clean run of every
-stage, which is still to come.
+stage, which is still to come. Run 22 is that run and release 1.2: ``make
+release-check`` at commit 9c9ed06, whose code differs from run 21's only in
+the views' timing sessions. It passes sign-off with hold at +10.7 ps or more
+in every mode and corner.
 
 RTL freeze
 ----------
@@ -301,11 +315,12 @@ that 54% starting utilisation gives for the frozen netlist (3:2, scan flops
 and taps counted) is a core of 233.334 x 155.520 um in a die of
 237.654 x 159.840 um, 37,987 um2.
 
-``signoff.csv`` holds the main figures of run 17's second sign-off run, as
-``signoff run signoff/ele.toml --record`` wrote them in run 17's clone (it
+``signoff.csv`` holds the main figures of run 22's second sign-off run, as
+``signoff run signoff/ele.toml --record`` wrote them in run 22's clone (it
 ended ``SIGNOFF PASS``, 28 passed, with ``record`` not applicable as it
 writes the record); the ``record`` check compares later runs with it. Before
-that it held run 11's figures, which runs 13, 15 and 17 passed.
-``block_figures.txt`` and ``stall_broadcast.txt`` are written by
-``scripts/figures.py`` from run 17's layout and sign-off parasitics, and
-``layout.png`` is ``make picture`` on run 17's final database.
+that it held run 17's figures, which runs 21 and 22 passed (16 of 16), and
+before them run 11's. ``block_figures.txt`` and ``stall_broadcast.txt`` are
+written by ``scripts/figures.py`` from run 22's layout and sign-off
+parasitics, and ``layout.png`` is ``make picture`` on run 22's final
+database.

@@ -39,11 +39,15 @@ $(VIEWS)/ele_SS.spef:
 	$(call view_session,VIEWS_DB=$(FINAL_ODB) VIEWS_OUT=$(VIEWS) $(OPENROAD_VIEW) scripts/views/extract_spef.tcl,spef)
 
 # The functional SDCs also leave a copy without set_driving_cell in work/ for
-# the timing models.
+# the timing models. The port budgets' reference registers are the ones that
+# the hold step picked.
+PORT_REFERENCE = $(abspath $(RESULTS))/5_2_port_reference.tcl
+
 define view_sdc
 $(VIEWS)/ele_%_$(1).sdc: $(VIEWS)/ele.v $(VIEWS)/ele_SS.spef
 	$$(call view_session,VIEWS_CORNER=$(1) VIEWS_MODE=$$* VIEWS_NETLIST=$(VIEWS)/ele.v \
-	    VIEWS_SPEF=$(VIEWS)/ele_$(1).spef VIEWS_OUT=$(VIEWS) $$(STA_VIEW) scripts/views/write_sdc.tcl,sdc_$$*_$(1))
+	    VIEWS_SPEF=$(VIEWS)/ele_$(1).spef VIEWS_OUT=$(VIEWS) ELE_PORT_REFERENCE=$(PORT_REFERENCE) \
+	    $$(STA_VIEW) scripts/views/write_sdc.tcl,sdc_$$*_$(1))
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc,$(corner))))
 

@@ -200,6 +200,8 @@ module ele #(
 
   ele_sram_64x256 u_pose_ram (
     .clk          (clk_core),
+    .rst          (rst_core),
+    .scan_en      (scan_en),
     .test_mode    (test_mode),
     .chip_enable  (pose_write | pose_read),
     .write_enable (pose_write),
@@ -210,6 +212,8 @@ module ele #(
 
   ele_sram_256x128 u_seg_ram (
     .clk          (clk_core),
+    .rst          (rst_core),
+    .scan_en      (scan_en),
     .test_mode    (test_mode),
     .chip_enable  (segment_write | segment_read),
     .write_enable (segment_write),
@@ -410,6 +414,8 @@ module ele #(
 
   ele_sram_256x128 u_tile_bank0 (
     .clk          (clk_core),
+    .rst          (rst_core),
+    .scan_en      (scan_en),
     .test_mode    (test_mode),
     .chip_enable  (bank_enable[0]),
     .write_enable (bank_write[0]),
@@ -420,6 +426,8 @@ module ele #(
 
   ele_sram_256x128 u_tile_bank1 (
     .clk          (clk_core),
+    .rst          (rst_core),
+    .scan_en      (scan_en),
     .test_mode    (test_mode),
     .chip_enable  (bank_enable[1]),
     .write_enable (bank_write[1]),
@@ -430,6 +438,8 @@ module ele #(
 
   ele_sram_256x128 u_tile_bank2 (
     .clk          (clk_core),
+    .rst          (rst_core),
+    .scan_en      (scan_en),
     .test_mode    (test_mode),
     .chip_enable  (bank_enable[2]),
     .write_enable (bank_write[2]),
@@ -440,6 +450,8 @@ module ele #(
 
   ele_sram_256x128 u_tile_bank3 (
     .clk          (clk_core),
+    .rst          (rst_core),
+    .scan_en      (scan_en),
     .test_mode    (test_mode),
     .chip_enable  (bank_enable[3]),
     .write_enable (bank_write[3]),

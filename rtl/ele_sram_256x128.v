@@ -1,6 +1,8 @@
 // 256x128 single-port SRAM wrapper
 module ele_sram_256x128 (
   input  wire         clk,
+  input  wire         rst,
+  input  wire         scan_en,
   input  wire         test_mode,
   input  wire         chip_enable,
   input  wire         write_enable,
@@ -9,10 +11,21 @@ module ele_sram_256x128 (
   output wire [127:0] read_data
 );
 
+  // The macro's clock pin draws its energy on every edge, whether or not it
+  // is enabled, so its clock runs only in cycles that read or write it.
+  wire macro_clk;
+
+  ele_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (chip_enable | rst),
+    .scan_en   (scan_en),
+    .gated_clk (macro_clk)
+  );
+
   // chip enable held off for the whole scan test: no shift cycle, and no capture
   // cycle from a shifted state, writes the memory
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (chip_enable & ~test_mode),
     .we_in   (write_enable),
     .addr_in (address),

@@ -83,7 +83,10 @@ def session(work, name, tool, script, env):
     return lines
 
 
-def run_sessions(work, views, threads):
+def run_sessions(work, views, results, threads):
+    reference = results / "5_2_port_reference.tcl"
+    if not reference.is_file():
+        raise CheckError(f"no port budget reference file {reference}")
     jobs = {"lef": ("openroad", "lef_pins.tcl", {"VIEWS_LEF": str(views / "ele.lef")})}
     for corner in CORNERS:
         common = {"VIEWS_CORNER": corner, "VIEWS_NETLIST": str(views / "ele.v"),
@@ -95,7 +98,8 @@ def run_sessions(work, views, threads):
                                 ("handoff", str(views / f"ele_{mode}_{corner}.sdc"))):
                 name = f"sdc_{source}_{mode}_{corner}"
                 jobs[name] = ("sta", "sdc_slack.tcl", dict(
-                    common, VIEWS_SDC=sdc, VIEWS_ENDPOINTS=str(work / f"{name}.endpoints")))
+                    common, VIEWS_SDC=sdc, VIEWS_ENDPOINTS=str(work / f"{name}.endpoints"),
+                    ELE_PORT_REFERENCE=str(reference)))
     # The flat sessions take longest, so they start first.
     order = sorted(jobs, key=lambda name: not name.startswith("flat"))
     results = {}
@@ -435,7 +439,7 @@ def endpoints(path):
 def check_sdc(report, results, work, views, mode, corner):
     text = (views / f"ele_{mode}_{corner}.sdc").read_text()
     code = [line for line in text.splitlines() if line.strip() and not line.lstrip().startswith("#")]
-    left = [line for line in code if re.search(r"\bsource\b|::env|-reference_pin|at_mean_arrival|port_budget", line)]
+    left = [line for line in code if re.search(r"\bsource\b|::env|-reference_pin|at_mean_arrival|port_reference|port_budget", line)]
     report.item(f"sdc {mode} {corner} text", not left,
                 f"{len(code)} commands, stands alone" if not left else f"still flow-bound: {left[0]}")
     flow = worst_slacks(lines_of(results, f"sdc_flow_{mode}_{corner}"), "flow")
@@ -663,7 +667,7 @@ def main():
         work.mkdir(parents=True, exist_ok=True)
         if "FLOW_HOME" not in os.environ:
             raise CheckError("FLOW_HOME is not set")
-        results = run_sessions(work, views, args.threads)
+        results = run_sessions(work, views, args.results.resolve(), args.threads)
     except (CheckError, OSError) as error:
         report.item("sessions", False, str(error))
         results = None

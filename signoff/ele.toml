@@ -15,13 +15,16 @@ model = ["tb/sram/fakeram_256x128.v"]
 name = "fakeram7_64x256"
 model = ["tb/sram/fakeram7_64x256.v"]
 
+# the port budgets' reference registers, picked once by the hold step
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/ele_func.sdc"]
+vars = { ELE_PORT_REFERENCE = "build/flow/results/asap7/ele/base/5_2_port_reference.tcl" }
 
 [[mode]]
 name = "shift"
 sdc = ["flow/sdc/ele_shift.sdc"]
+vars = { ELE_PORT_REFERENCE = "build/flow/results/asap7/ele/base/5_2_port_reference.tcl" }
 
 # scan chains are stitched after global placement
 [[inserted]]

@@ -185,20 +185,21 @@ proc ele_ungated_nets {port_name} {
     return $nets
 }
 
-# SRAM clock pins onto the register tree by latency
-# Each SRAM gets a buffer of its own just outside its pin edge, fed by a tap
-# buffer on the nearest ungated tree net whose estimated arrival at the pin is
-# at least 40 ps ahead of the registers' target. The balancing then adds the
-# delay in front of the tap. The estimate is rough, hence the 40 ps.
+# SRAM clock gates onto the register tree by latency
+# Each SRAM's clock gate goes just outside its pin edge, with a buffer of its
+# own beside it, fed by a tap buffer on the nearest ungated tree net whose
+# estimated arrival at the SRAM pin is at least 40 ps ahead of the registers'
+# target. The balancing then adds the delay in front of the tap. The estimate
+# is rough, hence the 40 ps.
 proc ele_hang_srams {block srams target} {
     set candidates [ele_ungated_nets clk_core]
     set tap_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
     set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
     foreach entry $srams {
-        set name [lindex $entry 0]
+        lassign $entry name gate_name
         set sram [$block findInst $name]
-        set pin [$sram findITerm clk]
-        set box [$pin getBBox]
+        set gate [$block findInst $gate_name]
+        set box [[$sram findITerm clk] getBBox]
         set px [expr {([$box xMin] + [$box xMax]) / 2}]
         set py [expr {([$box yMin] + [$box yMax]) / 2}]
         set best ""
@@ -211,8 +212,9 @@ proc ele_hang_srams {block srams target} {
             if {$arrival eq ""} { continue }
             lassign [[$driver getInst] getLocation] dx dy
             set distance [ord::dbu_to_microns [expr {abs($dx - $px) + abs($dy - $py)}]]
-            # 20 ps for the SRAM's buffer and 0.25 ps a micron of wire at SS
-            set estimate [expr {$arrival + 20 + 0.25 * $distance}]
+            # 20 ps for the SRAM's buffer, 25 ps for its clock gate and
+            # 0.25 ps a micron of wire at SS
+            set estimate [expr {$arrival + 45 + 0.25 * $distance}]
             if {$estimate > $target - 40} { continue }
             if {$best eq "" || $distance < $best_distance} {
                 set best $net
@@ -237,15 +239,17 @@ proc ele_hang_srams {block srams target} {
         [$tap findITerm Y] connect $wire
 
         set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$tag"]
-        $buffer setLocation [expr {$edge + $side * [ord::microns_to_dbu 3]}] $py
+        $buffer setLocation [expr {$edge + $side * [ord::microns_to_dbu 6]}] $py
         $buffer setPlacementStatus PLACED
         set local [odb::dbNet_create $block "sram_clock_$tag"]
         $local setSigType CLOCK
         [$buffer findITerm A] connect $wire
         [$buffer findITerm Y] connect $local
-        $pin connect $local
-        puts [format "SRAM clock pin %s/clk on %s, driver %.1f um away, estimated arrival %.1f ps" \
-            $name [$best getName] $best_distance $best_estimate]
+        $gate setLocation [expr {$edge + $side * [ord::microns_to_dbu 3]}] $py
+        $gate setPlacementStatus PLACED
+        [$gate findITerm CLK] connect $local
+        puts [format "SRAM clock gate %s/CLK on %s, driver %.1f um away, estimated arrival at the SRAM %.1f ps" \
+            $gate_name [$best getName] $best_distance $best_estimate]
     }
 }
 
@@ -430,6 +434,15 @@ proc ele_report_spread {clock label} {
         [lindex $values [expr {$n * 99 / 100}]]]
 }
 
+# The buffer beside an SRAM, ahead of its clock gate
+proc ele_sram_buffer {iterm} {
+    set gate [[ele_driver [$iterm getNet]] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        error "SRAM [[$iterm getInst] getName] is not clocked by a clock gate"
+    }
+    return [[ele_driver [[ele_clock_input $gate] getNet]] getInst]
+}
+
 # SRAM branches later than the target
 # An SRAM's delay cells sit on a chain of its own in front of its tap, where
 # the long wire to the SRAM makes their delay hard to foresee. Cells of that
@@ -444,7 +457,7 @@ proc ele_trim_srams {clock target} {
             if {![[[$iterm getInst] getMaster] isBlock]} { continue }
             set late [expr {[ele_arrival $iterm] - $target}]
             # up the chain to the tap, then to the first delay cell above it
-            set buffer [[ele_driver [$iterm getNet]] getInst]
+            set buffer [ele_sram_buffer $iterm]
             set cell [[ele_driver [[ele_clock_input $buffer] getNet]] getInst]
             set chain {}
             while {1} {
@@ -493,7 +506,7 @@ proc ele_rehang_srams {clock target} {
         if {![[$sram getMaster] isBlock]} { continue }
         set short [expr {[ele_arrival $iterm] - ($target - 15)}]
         if {$short <= 0} { continue }
-        set buffer [[ele_driver [$iterm getNet]] getInst]
+        set buffer [ele_sram_buffer $iterm]
         set tap [[ele_driver [[ele_clock_input $buffer] getNet]] getInst]
         set input [ele_clock_input $tap]
         set old_driver [ele_driver [$input getNet]]

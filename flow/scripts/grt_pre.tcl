@@ -1,11 +1,11 @@
 # Extra hold margin at the SRAM clock pins, for the repair at global routing
 #
 # Each SRAM's clock leaves the tree at a tap and runs on one long wire to a
-# buffer beside the macro. Extracted after detailed routing, that wire made
-# tile bank 0's write data pins 24 ps shorter of hold than the global route
-# estimate (run 17: -9.0 ps against at least +15 ps, over 160 um). The repair
-# here therefore sees each SRAM clock pin's hold uncertainty raised by
-# 0.15 ps a micron of its wire. The post-route hold step reads the real
+# buffer and the SRAM's clock gate beside the macro. Extracted after detailed
+# routing, that wire made tile bank 0's write data pins 24 ps shorter of hold
+# than the global route estimate (run 17: -9.0 ps against at least +15 ps,
+# over 160 um). The repair here therefore sees each SRAM clock pin's hold
+# uncertainty raised by 0.15 ps a micron of its wire. The post-route hold step reads the real
 # figure, and grt_post.tcl takes the margin out again before the SDC is
 # written.
 set block [ord::get_db_block]
@@ -20,9 +20,13 @@ foreach tap [$block getInsts] {
     set length [ord::dbu_to_microns [expr {abs($tx - $bx) + abs($ty - $by)}]]
     set margin [expr {0.15 * $length}]
     set pins {}
-    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+        set gate [$load getInst]
+        if {![string match ICG* [[$gate getMaster] getName]]} { continue }
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
         }
     }
     if {![llength $pins]} { error "no SRAM on $name" }

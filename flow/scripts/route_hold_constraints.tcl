@@ -1,10 +1,9 @@
 # One mode at one corner, loaded as sign-off loads it, for the hold step
 #
-# The port budgets take their reference register from the mean clock
-# arrival, which depends on the parasitics and on the corners loaded. So the
-# mode's SDC is read here with one corner and the extracted parasitics
-# already in, and written out with the reference pins that it chose.
-foreach name {ELE_ECO_DB ELE_ECO_SPEF ELE_ECO_MODE ELE_ECO_CORNER ELE_ECO_SDC} {
+# The mode's SDC is read here with one corner and the extracted parasitics
+# already in, with the port budgets' reference registers named in
+# ELE_PORT_REFERENCE, and written out.
+foreach name {ELE_ECO_DB ELE_ECO_SPEF ELE_ECO_MODE ELE_ECO_CORNER ELE_ECO_SDC ELE_PORT_REFERENCE} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { error "$name is not set" }
 }
 set corner $::env(ELE_ECO_CORNER)
@@ -25,8 +24,8 @@ sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 read_spef $::env(ELE_ECO_SPEF)
 
-foreach name [array names ::clock_arrival::chosen] {
-    puts "reference $name"
+foreach clock {clk_core clk_ring} {
+    puts "reference $clock,$::port_reference_pin($clock)"
 }
 write_sdc -no_timestamp $::env(ELE_ECO_SDC)
 

@@ -11,9 +11,11 @@
 # (OpenRCX rewrites the wires of the database that it extracts), and reads
 # each mode at each corner as sign-off does. The port budgets take their
 # reference register from the mean clock arrival, which depends on the
-# parasitics and on the corners loaded, so each mode's SDC is read in a
-# session with one corner and the parasitics already in, and written out with
-# the reference pins that it chose (route_hold_constraints.tcl). Here the four
+# parasitics and on the corners loaded. They are picked once, in a session
+# with both corners and the extracted parasitics (route_hold_reference.tcl),
+# and each mode's SDC is then read in a session with one corner and the
+# parasitics already in, naming them, and written out
+# (route_hold_constraints.tcl). Here the four
 # written SDCs go into one scene each (run 17's database: every worst slack
 # equal to sign-off's). The step then slows the data path of every hold
 # endpoint under the margin by moving its cells one threshold voltage step up
@@ -275,6 +277,15 @@ exec env ELE_ECO_DB=$::ele_eco::copy ELE_ECO_SPEF=$::ele_eco::spef \
     $::env(ELE_FLOW)/scripts/route_hold_extract.tcl \
     > $::env(RESULTS_DIR)/5_2_route_eco_extract.log 2>@1
 
+# The port budgets' reference registers, picked once for every later session
+set ::ele_eco::reference $::env(RESULTS_DIR)/5_2_port_reference.tcl
+exec env ELE_ECO_DB=$::ele_eco::copy ELE_ECO_SPEF=$::ele_eco::spef ELE_PORT_REFERENCE=$::ele_eco::reference \
+    $::ele_eco::openroad -no_init -no_splash -exit -threads 1 \
+    $::env(ELE_FLOW)/scripts/route_hold_reference.tcl \
+    > $::env(RESULTS_DIR)/5_2_port_reference.log 2>@1
+puts "ECO: [join [regexp -all -inline -line {^reference .*$} [read [set ::ele_eco::log [open $::env(RESULTS_DIR)/5_2_port_reference.log]]]] {; }]"
+close $::ele_eco::log
+
 # Each mode at each corner in a session of its own, four at a time. A
 # pipeline's close waits for its session and fails on its exit status.
 set ::ele_eco::sessions {}
@@ -283,6 +294,7 @@ foreach ::ele_eco::m $::ele_eco::modes {
         set ::ele_eco::scene ${::ele_eco::m}_$::ele_eco::c
         lappend ::ele_eco::sessions $::ele_eco::scene [open |[list env ELE_ECO_DB=$::ele_eco::copy \
             ELE_ECO_SPEF=$::ele_eco::spef ELE_ECO_MODE=$::ele_eco::m ELE_ECO_CORNER=$::ele_eco::c \
+            ELE_PORT_REFERENCE=$::ele_eco::reference \
             ELE_ECO_SDC=$::env(RESULTS_DIR)/5_2_route_eco_$::ele_eco::scene.sdc \
             $::ele_eco::openroad -no_init -no_splash -exit -threads 1 \
             $::env(ELE_FLOW)/scripts/route_hold_constraints.tcl \

@@ -38,8 +38,8 @@ set_false_path -hold -from $reset_inputs -to $synchronisers
 
 # Port budgets
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk_core]
-set ring [at_mean_arrival clk_ring]
+set core [port_reference clk_core]
+set ring [port_reference clk_ring]
 
 # tile stream, west edge
 port_budget $core 650 [get_ports {tile_valid tile_last tile_data[*]}] [get_ports tile_ready]

@@ -21,8 +21,8 @@ source flow/sdc/ele_common.sdc
 
 # Port budgets, 30% of the shift period everywhere
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk_core]
-set ring [at_mean_arrival clk_ring]
+set core [port_reference clk_core]
+set ring [port_reference clk_ring]
 
 # tile, pose and segment, and score streams
 port_budget $core 3000 [get_ports {tile_valid tile_last tile_data[*]}] [get_ports tile_ready]

@@ -15,9 +15,14 @@ link_design ele
 read_spef $::env(VIEWS_SPEF)
 
 # A flow SDC is read as sign-off reads it: from the repository root, with
-# the tree built, without ELE_SCAN_FREE and with the clocks propagated after.
+# the tree built, the hold step's port budget references, without
+# ELE_SCAN_FREE and with the clocks propagated after.
 # A hand-off SDC must stand alone.
 if {[string match flow/sdc/* $sdc]} {
+    if {![info exists ::env(ELE_PORT_REFERENCE)] || ![file readable $::env(ELE_PORT_REFERENCE)]} {
+        puts "ERROR no port budget reference file for $sdc"
+        exit 1
+    }
     cd [file dirname [file dirname [file dirname [file normalize [info script]]]]]
     unset -nocomplain ::env(ELE_SCAN_FREE)
     set ::clock_tree_built 1

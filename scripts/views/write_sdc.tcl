@@ -1,6 +1,6 @@
 # Hand-off SDC of one mode at one corner, with the port budgets as numbers
 
-foreach name {VIEWS_CORNER VIEWS_MODE VIEWS_NETLIST VIEWS_SPEF VIEWS_OUT FLOW_HOME} {
+foreach name {VIEWS_CORNER VIEWS_MODE VIEWS_NETLIST VIEWS_SPEF VIEWS_OUT FLOW_HOME ELE_PORT_REFERENCE} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "ERROR $name is not set"
         exit 1
@@ -149,7 +149,7 @@ proc convert_command {command} {
     }
 
     # Flow-only margin and the budget procedure, dropped with their comments
-    if {$verb eq "proc" && [lindex $words 1] eq "port_budget"} {
+    if {$verb eq "proc" && [lindex $words 1] in {port_budget port_reference}} {
         uplevel #0 $command
         set ::comments {}
         return
@@ -177,12 +177,12 @@ proc convert_command {command} {
     }
 
     # Mean clock arrival, a comment with the figures in its place
-    if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $command -> variable clock]} {
+    if {[regexp {^set (\w+) \[port_reference (\w+)\]$} $command -> variable clock]} {
         uplevel #0 $command
         set reference [uplevel #0 [list set $variable]]
         set at [lsearch -exact $reference -reference_pin]
         if {$at < 0} {
-            fail "at_mean_arrival $clock gave no reference pin (clock tree not built?)"
+            fail "port_reference $clock gave no reference pin (clock tree not built?)"
         }
         dict set ::references $clock [get_full_name [lindex $reference $at+1]]
         keep_comments
@@ -230,7 +230,7 @@ proc convert_command {command} {
     }
 
     if {[string match {*::env*} $command] || [string match {*port_budget*} $command]
-        || [string match {*at_mean_arrival*} $command]} {
+        || [string match {*at_mean_arrival*} $command] || [string match {*port_reference*} $command]} {
         fail "cannot resolve '$command'"
     }
 
@@ -291,7 +291,7 @@ foreach item $items {
 
 # Nothing of the flow may remain
 foreach line $lines {
-    foreach word {source ::env -reference_pin at_mean_arrival port_budget proc} {
+    foreach word {source ::env -reference_pin at_mean_arrival port_reference port_budget proc} {
         if {[string first $word $line] >= 0 && ![string match "#*" $line]} {
             fail "'$word' left in the hand-off SDC: $line"
         }

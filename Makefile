@@ -75,7 +75,7 @@ model-check:
 cases:
 	python3 model/ele_model.py cases
 
-test: model-check
+test: model-check macro-clock-check test-macro-clock-check
 	signoff run signoff/ele.toml --only lock,design,bench,mutants,coverage --out build/signoff/test
 
 early:
@@ -98,7 +98,8 @@ ci: test ci-place early
 FINAL_ODB   = $(RESULTS)/6_final.odb
 SYNTH_NET   = $(RESULTS)/1_2_yosys.v
 
-.PHONY: scan-shift scan-capture reset-xsim figures own-checks hold-step-correlation signoff release-check
+.PHONY: scan-shift scan-capture reset-xsim figures macro-clock-check test-macro-clock-check own-checks \
+        hold-step-correlation signoff release-check
 
 scan-shift:
 	python3 scripts/scan_shift.py $(FINAL_ODB) --work build/scan_shift/final
@@ -118,7 +119,16 @@ figures:
 	python3 scripts/figures.py --db $(FINAL_ODB) \
 	    --spef-slow $(SIGNOFF_OUT)/parasitics/SS.spef --spef-fast $(SIGNOFF_OUT)/parasitics/FF.spef
 
-own-checks: scan-shift scan-capture reset-xsim figures
+# SRAM clock gating, proven on the RTL and shown to fail on mutants of it
+MACRO_CLOCK_WORK ?= build/macro_clock_check
+
+macro-clock-check:
+	python3 scripts/macro_clock_check.py --rtl rtl --work $(MACRO_CLOCK_WORK)
+
+test-macro-clock-check:
+	python3 scripts/test_macro_clock_check.py
+
+own-checks: scan-shift scan-capture reset-xsim figures macro-clock-check
 
 # The post-route hold step's worst endpoints against the sign-off run's slack
 hold-step-correlation:

@@ -2,6 +2,7 @@
 # clock leaf, port budgets read again against the finished tree, then timing
 # repair and legalisation
 
+set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 
 source $::env(ELE_FLOW)/scripts/clock_balance.tcl

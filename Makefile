@@ -98,7 +98,7 @@ ci: test ci-place early
 FINAL_ODB   = $(RESULTS)/6_final.odb
 SYNTH_NET   = $(RESULTS)/1_2_yosys.v
 
-.PHONY: scan-shift scan-capture reset-xsim figures macro-clock-check test-macro-clock-check own-checks \
+.PHONY: scan-shift scan-capture reset-xsim figures power-breakdown macro-clock-check test-macro-clock-check own-checks \
         hold-step-correlation signoff release-check
 
 scan-shift:
@@ -118,6 +118,17 @@ SIGNOFF_OUT = build/signoff/ele
 figures:
 	python3 scripts/figures.py --db $(FINAL_ODB) \
 	    --spef-slow $(SIGNOFF_OUT)/parasitics/SS.spef --spef-fast $(SIGNOFF_OUT)/parasitics/FF.spef
+
+# Workload power by class, unit and clock gate from the sign-off run's power
+# inputs, with the clock gating estimates
+POWER_BREAKDOWN ?= build/power_breakdown
+
+power-breakdown:
+	mkdir -p $(POWER_BREAKDOWN)
+	BREAKDOWN_SIGNOFF=$(SIGNOFF_OUT) BREAKDOWN_DB=$(FINAL_ODB) BREAKDOWN_OUT=$(POWER_BREAKDOWN) \
+	    openroad -exit -no_splash scripts/power_breakdown.tcl > $(POWER_BREAKDOWN)/session.log 2>&1 \
+	    || { tail -20 $(POWER_BREAKDOWN)/session.log; exit 1; }
+	python3 scripts/power_breakdown.py $(POWER_BREAKDOWN) $(SIGNOFF_OUT) --rst $(POWER_BREAKDOWN)/breakdown.rst
 
 # SRAM clock gating, proven on the RTL and shown to fail on mutants of it
 MACRO_CLOCK_WORK ?= build/macro_clock_check

@@ -219,6 +219,18 @@ write replaces the word, a read returns the old word in the next cycle, and
 the read data is unknown after a cycle without chip enable. Both macros have
 typical Liberty views only, so the constraints derate them by 10%.
 
+Each wrapper also holds the macro's own clock gate, whose enable is the
+macro's chip enable or the core reset. A macro's clock pin takes 1.345 pJ on
+every edge, enabled or not, so an ungated macro costs about 2.7 mW at 1 GHz,
+while the workload enables the tile banks in about 30% of cycles, the segment
+buffer in 25% and the pose buffer in 0.2%. The gate's enable comes from the
+same decisions that drive the chip enable, so a macro is clocked exactly in
+the cycles that read or write it, and in reset. In the test modes the chip
+enable stays low, and the gate opens for shift like every other gate. Note
+that the models in ``tb/sram/`` then see no edge in an idle cycle, so a read
+after an idle cycle returns the last word instead of an unknown value, and
+simulation no longer shows a lane that uses read data a cycle late.
+
 Tile words are spread over the banks by a hash of the word column
 ``wc = u >> 3`` and the row ``r = v``::
 
@@ -281,17 +293,24 @@ estimate of M5. The clock gates are sinks of the upper tree and drive trees
 of their own. The tree builder balances those gated trees against the
 ungated registers only coarsely, so the registers of one clock came out up to
 75 ps apart, and it would put the six SRAMs on a macro tree of their own. The
-SRAM clock pins therefore leave the clock net while the tree is built, and
-the tree is finished by our own script in three steps:
+clock pins of the SRAMs' own clock gates therefore leave the clock net while
+the tree is built, and the tree is finished by our own script in four steps:
 
 #. Leaves whose registers spread over more than 30 um along either axis are
    halved until every group fits, each group with a copy of the leaf buffer
    at its middle. Every leaf buffer then sits at the middle of its registers,
    which keeps the clock edge at every register within the sign-off slew
    limit.
-#. Each SRAM clock pin gets a buffer of its own just outside its pin edge,
-   fed by a tap buffer on the nearest ungated tree net that arrives at least
-   40 ps ahead of the registers.
+#. The tree builder sometimes hangs a clock gate at the end of its own
+   delay chain, so that the gate's registers come out later than nearly all
+   others and would set the common target below. A gate whose registers are
+   more than 5 ps later than 95% of all registers therefore moves up its
+   chain to the net that arrives earlier by the difference. The move is
+   measured again and repeated up to four times, because the new net is
+   longer or busier than the estimate assumes.
+#. Each SRAM's clock gate is placed just outside the macro's pin edge, with
+   a buffer of its own beside it, fed by a tap buffer on the nearest ungated
+   tree net that arrives at least 40 ps ahead of the registers.
 #. Every branch is delayed up to a common target, the arrival that all but
    1% of the registers meet after the build. Delay cells go in front of the
    highest tree cell whose whole branch is early, and what is left below the

@@ -253,6 +253,78 @@ proc ele_hang_srams {block srams target} {
     }
 }
 
+# Clock gates that the tree builder left late
+# The tree builder estimates a gated branch coarsely and sometimes hangs a
+# gate at the end of its own delay chain, so that the gate's registers come
+# out later than nearly all others (run 23: eleven register file and lane
+# gates, 150 registers, 30 ps past the rest). Such a gate moves up its chain to
+# the net that arrives earlier by its lateness, so that the registers'
+# common target is not set by them. The balancing then adds what is missing.
+proc ele_gate_sinks {gate sinks} {
+    set found {}
+    set queue [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL"} { continue }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} { continue }
+            if {[dict exists $sinks $iterm]} {
+                lappend found $iterm
+                continue
+            }
+            set inst [$iterm getInst]
+            if {$iterm ne [ele_clock_input $inst]} { continue }
+            set output [ele_output $inst]
+            if {$output ne ""} { lappend queue [$output getNet] }
+        }
+    }
+    return $found
+}
+
+proc ele_hasten_gates {block clock reference} {
+    set sinks [ele_sinks $clock]
+    set moved 0
+    foreach gate [$block getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]]} { continue }
+        set input [$gate findITerm CLK]
+        if {[$input getNet] eq "NULL"} { continue }
+        set latest ""
+        foreach iterm [ele_gate_sinks $gate $sinks] {
+            set arrival [ele_arrival $iterm]
+            if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} { set latest $arrival }
+        }
+        if {$latest eq "" || $latest - $reference <= 5} { continue }
+        set want [expr {[ele_arrival $input] - ($latest - $reference)}]
+        set net [$input getNet]
+        set best ""
+        while {1} {
+            set driver [ele_driver $net]
+            if {$driver eq ""} { break }
+            set cell [$driver getInst]
+            if {![string match BUF* [[$cell getMaster] getName]]} { break }
+            set net [[ele_clock_input $cell] getNet]
+            set above [ele_driver $net]
+            if {$above eq ""} { break }
+            set arrival [ele_arrival $above]
+            if {$arrival eq ""} { break }
+            set best $net
+            if {$arrival <= $want} { break }
+        }
+        if {$best eq ""} {
+            puts [format "Clock gate %s: registers up to %.1f ps, no earlier net above it" [$gate getName] $latest]
+            continue
+        }
+        $input disconnect
+        $input connect $best
+        puts [format "Clock gate %s: registers up to %.1f ps, clock from %s (%.1f ps earlier wanted)" \
+            [$gate getName] $latest [$best getName] [expr {$latest - $reference}]]
+        incr moved
+    }
+    puts "Clock gates moved up their chains: $moved"
+    return $moved
+}
+
 # Delay balancing
 # Every tree cell below the clock port is a node; its need is how much later
 # its latest sink may arrive before reaching the target. A node gets delay

@@ -25,6 +25,18 @@ estimate_parasitics -placement
 ele_report_spread clk_core built
 ele_report_spread clk_ring built
 
+# Gates whose registers come out past nearly all others move up their chains
+# A gate's new clock net is longer or busier than the estimate assumes, so
+# the move is measured again and repeated.
+set core_arrivals [ele_arrivals clk_core]
+set reference [lindex $core_arrivals [expr {[llength $core_arrivals] * 95 / 100}]]
+foreach round {1 2 3 4} {
+    set moved [ele_hasten_gates $block clk_core $reference]
+    estimate_parasitics -placement
+    if {!$moved} { break }
+}
+ele_report_spread clk_core "gates moved up"
+
 # The registers' target is the arrival that all but 1% of them meet before
 # balancing; only delay is added, so the latest registers set it.
 set core_arrivals [ele_arrivals clk_core]

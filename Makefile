@@ -98,7 +98,7 @@ ci: test ci-place early
 FINAL_ODB   = $(RESULTS)/6_final.odb
 SYNTH_NET   = $(RESULTS)/1_2_yosys.v
 
-.PHONY: scan-shift scan-capture reset-xsim figures power-breakdown macro-clock-check test-macro-clock-check own-checks \
+.PHONY: scan-shift scan-capture reset-xsim figures shift-power power-breakdown macro-clock-check test-macro-clock-check own-checks \
         hold-step-correlation signoff release-check
 
 scan-shift:
@@ -118,6 +118,16 @@ SIGNOFF_OUT = build/signoff/ele
 figures:
 	python3 scripts/figures.py --db $(FINAL_ODB) \
 	    --spef-slow $(SIGNOFF_OUT)/parasitics/SS.spef --spef-fast $(SIGNOFF_OUT)/parasitics/FF.spef
+
+# Estimated power in scan shift at 100 MHz from the sign-off run's power inputs
+SHIFT_POWER ?= build/shift_power
+
+shift-power:
+	mkdir -p $(SHIFT_POWER)
+	SHIFT_POWER_SIGNOFF=$(SIGNOFF_OUT) SHIFT_POWER_DB=$(FINAL_ODB) SHIFT_POWER_OUT=$(SHIFT_POWER) \
+	    openroad -exit -no_splash scripts/shift_power.tcl > $(SHIFT_POWER)/session.log 2>&1 \
+	    || { tail -20 $(SHIFT_POWER)/session.log; exit 1; }
+	grep '^SHIFT POWER' $(SHIFT_POWER)/session.log
 
 # Workload power by class, unit and clock gate from the sign-off run's power
 # inputs, with the clock gating estimates

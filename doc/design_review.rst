@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by three independent readings of
 the requirements and the plan: ordinary operation (O), limits, errors and
 mode changes (L), and budgets (B). A second reading of the plan added the
-cases S1 to S3. Each row gives the failing case, its severity, the fix and
+cases S1 to S3, and the SRAM clock gating of release 1.3 the cases P1 to
+P4. Each row gives the failing case, its severity, the fix and
 the test or run that covers it. A covering entry names a bench run
 (``+test=NAME``) or a run record in ``runs/``; an entry marked *open* is not
 covered yet.
@@ -184,3 +185,55 @@ covered yet.
        configuration gate's enable stuck at 1. With every gate's test enable
        moved to ``test_mode`` in a copy of the netlist, all three faults are
        missed and the check fails.
+   * - P1
+     - A macro's own clock gate with an enable that differs from its chip
+       enable: clocked while idle, it spends the 1.345 pJ a clock edge that
+       the gate is there to save, and left unclocked in a cycle with chip
+       enable, it loses a read or a write. An enable without the reset breaks
+       L1's rule for every gate.
+     - serious
+     - Each macro's wrapper holds its own ``ele_clock_gate`` on ``clk_core``
+       with the enable ``chip_enable | rst`` and the test enable
+       ``scan_en``, so a macro is clocked exactly in the cycles that read or
+       write it, and in reset.
+     - ``make macro-clock-check``: on the flattened RTL, each of the six
+       macros is clocked by one gate on ``clk_core`` with ``scan_en`` as its
+       test enable, and a SAT proof gives the gate's enable equal to
+       ``ce_in | rst_core`` with ``test_mode`` and ``scan_en`` low. ``make
+       test-macro-clock-check`` sees it fail on nine mutants of the RTL. The
+       netlists follow from sign-off's ``rtl`` and ``equiv`` checks. The
+       locked bench cannot see the gate's pins, so mutant 19 (the reset term
+       inverted) survives it and is listed.
+   * - P2
+     - With the macro clocks gated, the SRAM models in ``tb/sram/`` see no
+       edge in an idle cycle and keep the last word. A lane that used read
+       data a cycle after it was valid would read a stale word in
+       simulation, where it read an unknown value before.
+     - minor
+     - None in the design. The bench is locked as released in 1.2, so no
+       assertion on the read buffer's timing can be added.
+     - *open*
+   * - P3
+     - The port budgets' reference register was picked afresh in every
+       session among registers that tie on the mean clock arrival within
+       thousandths of a picosecond, so the hold step and sign-off took
+       different registers and the step's correlation failed by 1.19 ps at
+       three ``tile_data`` inputs (run 22), while a clean-clone repeat of
+       the same commit passed.
+     - minor
+     - The hold step picks the reference once on the routed design, with
+       both corners and the extracted parasitics loaded, and writes its name.
+       The hold step's scenes, sign-off and the views name it through
+       ``ELE_PORT_REFERENCE``.
+     - ``make hold-step-correlation`` on run 24 (``release_run_24.rst``)
+   * - P4
+     - The tree builder hung eleven clock gates at the end of its own delay
+       chains, and their 150 registers set the balancing target 22 ps later
+       than the rest (383.2 ps at the placement estimate), which would put
+       the insertion delay past its 350 ps budget (run 23).
+     - serious
+     - Gates whose registers are more than 5 ps later than 95% of all
+       registers move up their chains before the target is taken, measured
+       again for up to four rounds.
+     - run 24 (``release_run_24.rst``), insertion delay from
+       ``scripts/figures.py``

@@ -302,16 +302,21 @@ in every mode and corner.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 37b28bf, the last change under ``rtl/``. Runs 6
+The RTL was frozen at commit 37b28bf. Runs 6
 and 7 were built from it, and the bench, coverage, mutants, gate-level
 simulation of the synthesised and final netlists, equivalence and the ``rtl``
 check all passed on run 7. From here an RTL change needs a reason from a
-report, a review finding or a failing test, named in its commit. One has
-followed: commit 17c92fe holds the memories' chip enables off while
+report, a review finding or a failing test, named in its commit. Two have
+followed. Commit 17c92fe holds the memories' chip enables off while
 ``test_mode`` is high rather than only while ``scan_en`` is high, after run
 10's final netlist failed two gate-level bench runs on a memory write in the
-first capture cycle after a scan shift (``release_run_10.rst``). The outline
-that 54% starting utilisation gives for the frozen netlist (3:2, scan flops
+first capture cycle after a scan shift (``release_run_10.rst``). Commit
+30d985c gives each SRAM a clock gate of its own in its wrapper, after the
+power breakdown of release 1.2 put 16.1 of its 67.3 mW in the SRAM clock
+pins, which draw their energy on every edge whether the macro is enabled or
+not (``power_breakdown_run_22.rst``). The bench in ``tb/`` is locked as
+released in 1.2 and did not change with it. The outline that 54% starting
+utilisation gives for the frozen netlist (3:2, scan flops
 and taps counted) is a core of 233.334 x 155.520 um in a die of
 237.654 x 159.840 um, 37,987 um2.
 

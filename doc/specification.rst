@@ -307,7 +307,8 @@ the tree is built, and the tree is finished by our own script in four steps:
    more than 5 ps later than 95% of all registers therefore moves up its
    chain to the net that arrives earlier by the difference. The move is
    measured again and repeated up to four times, because the new net is
-   longer or busier than the estimate assumes.
+   longer or busier than the estimate assumes. Tree buffers left with no
+   register below them are taken out with their dummy loads.
 #. Each SRAM's clock gate is placed just outside the macro's pin edge, with
    a buffer of its own beside it, fed by a tap buffer on the nearest ungated
    tree net that arrives at least 40 ps ahead of the registers.

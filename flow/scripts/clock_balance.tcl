@@ -325,6 +325,37 @@ proc ele_hasten_gates {block clock reference} {
     return $moved
 }
 
+# Tree cells that drive no register once the gates have moved up, with the
+# dummy loads that the tree builder hung on them
+proc ele_remove_idle_tree_cells {block} {
+    set removed 0
+    while {1} {
+        set idle {}
+        foreach inst [$block getInsts] {
+            if {![regexp {^(clkbuf|delaybuf|clock_split)_} [$inst getName]]} { continue }
+            set output [ele_output $inst]
+            if {$output eq "" || [$output getNet] eq "NULL"} { continue }
+            set loads 0
+            foreach iterm [[$output getNet] getITerms] {
+                if {[$iterm isInputSignal] && ![string match clkload* [[$iterm getInst] getName]]} { incr loads }
+            }
+            if {!$loads} { lappend idle $inst }
+        }
+        if {![llength $idle]} { break }
+        foreach inst $idle {
+            set net [[ele_output $inst] getNet]
+            foreach iterm [$net getITerms] {
+                set load [$iterm getInst]
+                if {$load ne $inst} { odb::dbInst_destroy $load }
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+        }
+    }
+    puts "Idle clock tree cells removed: $removed"
+}
+
 # Delay balancing
 # Every tree cell below the clock port is a node; its need is how much later
 # its latest sink may arrive before reaching the target. A node gets delay
@@ -413,6 +444,8 @@ proc ele_balance {port_name clock target rounds} {
         set inserted {}
         set swapped [dict create]
         foreach inst $order {
+            # a cell with no register below it gets no delay
+            if {[dict get $latest $inst] < -1e8} { continue }
             set slack [expr {$target - [dict get $latest $inst]}]
             set own [expr {max(0.0, $slack)}]
             dict set need $inst $own

@@ -2,7 +2,6 @@
 # clock leaf, port budgets read again against the finished tree, then timing
 # repair and legalisation
 
-set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 
 source $::env(ELE_FLOW)/scripts/clock_balance.tcl
@@ -35,6 +34,8 @@ foreach round {1 2 3 4} {
     estimate_parasitics -placement
     if {!$moved} { break }
 }
+ele_remove_idle_tree_cells $block
+estimate_parasitics -placement
 ele_report_spread clk_core "gates moved up"
 
 # The registers' target is the arrival that all but 1% of them meet before

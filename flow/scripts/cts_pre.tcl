@@ -40,7 +40,3 @@ foreach inst [$block getInsts] {
     puts "SRAM clock gate [$gate getName]/CLK leaves [$net getName] ([llength $sinks] register pins) for the tree build"
 }
 
-# The tree builder's cells came out in another order from one build to the
-# next at twelve threads (runs 20 and 22), so it builds on one thread.
-# cts_post.tcl gives the stage its threads back.
-set_thread_count 1

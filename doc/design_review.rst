@@ -225,7 +225,7 @@ covered yet.
        both corners and the extracted parasitics loaded, and writes its name.
        The hold step's scenes, sign-off and the views name it through
        ``ELE_PORT_REFERENCE``.
-     - ``make hold-step-correlation`` on run 24 (``release_run_24.rst``)
+     - ``make hold-step-correlation`` on run 25 (``release_run_25.rst``)
    * - P4
      - The tree builder hung eleven clock gates at the end of its own delay
        chains, and their 150 registers set the balancing target 22 ps later
@@ -235,5 +235,5 @@ covered yet.
      - Gates whose registers are more than 5 ps later than 95% of all
        registers move up their chains before the target is taken, measured
        again for up to four rounds.
-     - run 24 (``release_run_24.rst``), insertion delay from
+     - run 25 (``release_run_25.rst``), insertion delay from
        ``scripts/figures.py``

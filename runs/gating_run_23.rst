@@ -69,7 +69,7 @@ ran the tree builder alone six times on run 23's placement (the same hook
 before it, single corner), twice each at 1, 4 and 12 threads. All six
 wrote the same DEF (md5 ``c7a9bfd2a133b8eb7d5541c3b7bc17b1``). The tree
 builder therefore repeats on one placement whatever its thread count, and
-the single thread is taken out again for run 24. The difference between
+the single thread is taken out again for run 25. The difference between
 runs 20 and 22 comes from earlier in those builds and was not traced
 further.
 

@@ -25,13 +25,14 @@ proc port_budget {clock delay inputs outputs args} {
 # picosecond, so a session of its own can pick another one. The hold step
 # picks one for each clock on the routed design with both corners loaded
 # (route_hold_reference.tcl), and every later session names it through
-# ELE_PORT_REFERENCE. Before the tree, and in the flow's stages, at_mean_arrival
-# picks.
+# ELE_PORT_REFERENCE. Before the tree, in the flow's stages and where the file
+# is not written yet (sign-off's early check of the placed design),
+# at_mean_arrival picks.
 proc port_reference {clock} {
-    if {![info exists ::env(ELE_PORT_REFERENCE)] || ![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    if {![info exists ::env(ELE_PORT_REFERENCE)] || ![info exists ::clock_tree_built] || !$::clock_tree_built
+        || [catch {source $::env(ELE_PORT_REFERENCE)}]} {
         return [at_mean_arrival $clock]
     }
-    source $::env(ELE_PORT_REFERENCE)
     set pins [get_pins $::port_reference_pin($clock)]
     if {[llength $pins] != 1} {
         error "port reference $::port_reference_pin($clock) of $clock names [llength $pins] pins"

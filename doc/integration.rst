@@ -56,23 +56,43 @@ block's own sign-off, so the block keeps at least 6 ps of hold in every mode
 and corner. The table gives the worst hold slack of the block's sign-off
 (register and input paths; outputs are judged at the top's receivers):
 
-====== ====== ========================== ==========================
-Mode   Corner Release 1.1 (run 17)       Release 1.2 (run 22)
-====== ====== ========================== ==========================
-func   SS     +25.5 ps                   +31.7 ps
-func   TT     +20.1 ps                   +21.9 ps
-func   FF     +8.0 ps                    +10.7 ps
-shift  SS     +25.5 ps                   +31.7 ps
-shift  TT     +14.4 ps                   +21.9 ps
-shift  FF     +3.2 ps                    +10.7 ps
-====== ====== ========================== ==========================
+====== ====== ===================== ===================== =====================
+Mode   Corner Release 1.1 (run 17)  Release 1.2 (run 22)  Release 1.3 (run 25)
+====== ====== ===================== ===================== =====================
+func   SS     +25.5 ps              +31.7 ps              +22.1 ps
+func   TT     +20.1 ps              +21.9 ps              +17.6 ps
+func   FF     +8.0 ps               +10.7 ps              +5.1 ps
+shift  SS     +25.5 ps              +31.7 ps              +22.1 ps
+shift  TT     +14.4 ps              +21.9 ps              +17.6 ps
+shift  FF     +3.2 ps               +10.7 ps              +5.1 ps
+====== ====== ===================== ===================== =====================
 
-Release 1.2 (commit 9c9ed06) leaves at least 10.7 ps everywhere; its worst
-paths at FF are the load and tile input ports into their first registers
+Release 1.3 (commit 54daf68) leaves only 5.1 ps at FF, on five
+``tile_data`` inputs into their first registers (``tile_data[64]`` at
+5.1 ps, the fifth at 5.9 ps), so a top that times it flat may see hold
+misses of up to about 1 ps there unless its tile path adds delay. Release
+1.2 (commit 9c9ed06) leaves at least 10.7 ps everywhere; its worst paths at
+FF are the load and tile input ports into their first registers
 (``load_data[36]`` at 10.7 ps). Release 1.1 leaves only 3.2 ps on
 ``rst_core_n`` into its synchroniser in ``shift`` at FF, so a top that times
 that release flat should expect a hold miss there unless its own reset path
 adds delay.
+
+Against release 1.2, the models of release 1.3 move the latest ``clk_core``
+insertion delay from 290.0 to 309.3 ps at SS and from 192.0 to 201.5 ps at
+FF (now at a tile port input register), and the earliest from 234.8 to
+249.3 ps at SS (tile bank 1's clock pin, behind its new clock gate). The
+register tree came out later on this placement, and the port requirements
+move with it (a positive change asks more of the top). At SS the hold
+requirement rises by +22.8 ps on ``tile_*`` (137.6 to 160.4 ps), +9.1 ps
+on ``load_*``, +28.7 ps on ``score_ready`` and +38.5 ps on ``scan_in``, and
+falls by 18.5 ps on ``ring_in_*``; the setup requirement eases by 14.1 ps on
+``tile_*`` and 11.4 ps on ``load_*``. The latest clock-to-output rises by
+15.7 ps on ``load_ready`` and falls by 16.5 ps on ``score_*`` and 25.9 ps on
+``scan_out``. At FF the hold requirement rises by +13.6 ps on ``tile_*``,
++12.5 ps on ``load_*``, +12.4 ps on ``score_ready`` and +17.5 ps on
+``scan_in``, and the earliest clock-to-output of ``ring_out_*`` falls by
+17.8 ps. The SRAMs' clock gates add no arc at the ports.
 
 Against release 1.1, the models of release 1.2 move the latest ``clk_core``
 insertion delay from 286.8 to 290.0 ps at SS and from 185.5 to 192.0 ps at
@@ -126,6 +146,16 @@ pitch along the straps matters: pads 80 um apart, fed at one point each, gave
 4.4% on VDD and 6.9% on VSS, against 1.6% and 1.9% with this pattern
 (workload power 66.8 mW, the six SRAM macros counted at 3 mW each).
 
+On the workload, release 1.3 takes 54.9 mW at TT (run 25, commit 54daf68),
+22.7 mW of it in the SRAMs (the 18 mW that sign-off adds for them included)
+and 10.2 mW in the clock trees and gates, with a static drop of 1.53%.
+Release 1.2 took 67.3 mW, 35.1 mW of it in the SRAMs. Each SRAM is now
+clocked through a clock gate of its own, so its clock pin toggles only in
+the cycles that read or write it, in reset and in scan shift. In scan shift
+at 100 MHz, with every gate open and random shift data, an OpenSTA estimate
+gives between 29.7 and 43.1 mW, 20.4 mW of it in the SRAMs with the same
+allowance (``make shift-power``, not simulated).
+
 Deliverables
 ------------
 
@@ -172,10 +202,10 @@ that:
 Netlists
 ~~~~~~~~
 
-``ele.v`` is the final gate-level netlist with its 84,103 logic cells and
-macros (release 1.2, run 22), for timing and equivalence. ``ele_lvs.v`` adds
-4,694 taps, 48,082 fillers and 65,309 decaps, and connects every one of its
-202,188 instances to VDD and VSS, which are ports of the module.
+``ele.v`` is the final gate-level netlist with its 85,361 logic cells and
+macros (release 1.3, run 25), for timing and equivalence. ``ele_lvs.v`` adds
+4,694 taps, 48,417 fillers and 64,739 decaps, and connects every one of its
+203,211 instances to VDD and VSS, which are ports of the module.
 
 Parasitics
 ~~~~~~~~~~
@@ -196,7 +226,10 @@ with ``scan_en`` held low. The flow's own ``ELE_SCAN_FREE`` switch plays no
 part in it.
 
 The flow counts each port budget from the clock's arrival at a reference
-register near the mean of its registers. That arrival differs between the
+register near the mean of its registers. The hold step picks that register
+once, on the routed design with both corners loaded, and sign-off and the
+views name it, since registers near the mean tie within thousandths of a
+picosecond and each session would otherwise pick its own. That arrival differs between the
 corners by about 110 ps on ``clk_core``, so no single number serves both,
 and each mode comes as an SS and an FF file. Input delays are the budget
 plus the reference pin's late arrival (``-max``) or early arrival
@@ -207,14 +240,14 @@ instead of 5.8 ps, and a setup slack of 76.3 ps instead of 191.3 ps.
 ====== ====== ========= ============ ============ ============
 Mode   Corner Clock     Mean (ps)    Late (ps)    Early (ps)
 ====== ====== ========= ============ ============ ============
-func   SS     clk_core  284.21       309.94       258.48
-func   SS     clk_ring  138.26       150.71       125.67
-func   FF     clk_core  172.49       186.19       158.79
-func   FF     clk_ring  82.59        89.22        75.84
-shift  SS     clk_core  284.21       309.94       258.48
-shift  SS     clk_ring  138.26       150.71       125.67
-shift  FF     clk_core  172.49       186.19       158.79
-shift  FF     clk_ring  82.59        89.22        75.84
+func   SS     clk_core  300.06       325.87       274.47
+func   SS     clk_ring  132.91       142.35       122.47
+func   FF     clk_core  181.16       194.97       167.12
+func   FF     clk_ring  79.60        85.64        74.52
+shift  SS     clk_core  300.06       325.87       274.47
+shift  SS     clk_ring  132.91       142.35       122.47
+shift  FF     clk_core  181.16       194.97       167.12
+shift  FF     clk_ring  79.60        85.64        74.52
 ====== ====== ========= ============ ============ ============
 
 Read by OpenSTA on ``ele.v`` with the corner's SPEF, each hand-off SDC gives
@@ -224,10 +257,10 @@ that the flow SDC constrains:
 ====== ====== ================ ================ ================ ================
 Mode   Corner Setup, flow (ps) Setup, hand-off  Hold, flow (ps)  Hold, hand-off
 ====== ====== ================ ================ ================ ================
-func   SS     46.411           46.411           31.656           31.656
-func   FF     202.098          202.098          10.259           10.262
-shift  SS     244.594          244.594          31.656           31.656
-shift  FF     623.170          623.170          10.259           10.262
+func   SS     60.010           60.010           22.124           22.124
+func   FF     206.917          206.917          5.139            5.144
+shift  SS     312.985          312.985          22.124           22.124
+shift  FF     647.155          647.155          5.139            5.144
 ====== ====== ================ ================ ================ ================
 
 These sessions read the sequential libraries as the flow and sign-off do,
@@ -238,10 +271,10 @@ register behind the gates and takes the same reference registers as
 endpoints behind the gates were untimed in ``shift``, its reference arrival
 was that of the ungated registers alone (293.59 ps at SS against 284.11 ps
 in ``func``), and its figures were not sign-off's. The tables above are from
-the views of release 1.2 (run 22, commit 9c9ed06): the reference pins'
+the views of release 1.3 (run 25, commit 54daf68): the reference pins'
 arrivals from the comments of the hand-off SDCs, the slacks from ``make
 check-views``. These slacks are read on the views' own SPEF; sign-off reads
-hold at FF at 10.675 ps.
+hold at FF at 5.139 ps.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -255,18 +288,20 @@ every arc, so the model is written from a copy without
 
 The clock pins carry the block's insertion delay as ``min_clock_tree_path``
 and ``max_clock_tree_path``. The top balances its clock to these figures,
-rising edge, from the models of release 1.2 (run 22, commit 9c9ed06):
+rising edge, from the models of release 1.3 (run 25, commit 54daf68):
 
 ========= ====== ============== ==============
 Clock     Corner Earliest (ps)  Latest (ps)
 ========= ====== ============== ==============
-clk_core  SS     234.8          290.0
-clk_core  FF     146.1          192.0
-clk_ring  SS     107.8          124.2
-clk_ring  FF     69.2           78.5
+clk_core  SS     249.3          309.3
+clk_core  FF     151.7          201.5
+clk_ring  SS     105.8          125.6
+clk_ring  FF     66.9           82.0
 ========= ====== ============== ==============
 
-Release 1.1's models gave 234.5 to 286.8 ps and 146.0 to 185.5 ps for
+Release 1.2's models gave 234.8 to 290.0 ps and 146.1 to 192.0 ps for
+``clk_core``, and 107.8 to 124.2 ps and 69.2 to 78.5 ps for ``clk_ring``.
+Release 1.1's gave 234.5 to 286.8 ps and 146.0 to 185.5 ps for
 ``clk_core``, and 107.6 to 124.3 ps and 69.0 to 78.6 ps for ``clk_ring``.
 
 ``write_timing_model`` sets the SDC's derates aside, so the arcs carry no
@@ -339,7 +374,9 @@ commit 9c9ed06) all 697, with the FF model's clock-to-output compared with
 the earliest path, the largest difference again 0.56 ps. Release 1.2's FF
 model has its clock-to-output tables moved by up to 20.8 ps
 (``scan_out[1]``, falling), and ``make test-check-views`` passed on its
-views.
+views. On release 1.3 (run 25, commit 54daf68) all 697 pass again, the
+largest difference of a model from flat timing 0.59 ps, and ``make
+test-check-views`` passes.
 On run 7 eleven outputs had missed by up to 14.3 ps, because their last
 buffers sat 60 to 150 um from their pins and ``write_timing_model`` builds
 an output's load table from its driving cell alone. The flow now places each

@@ -433,6 +433,32 @@ at 40 to 70 mW with the six SRAMs counted at 3 mW each, about 2 W/mm2. The
 static drop limit is 3% on each rail, judged from the SoC's landing points on
 the M9 straps.
 
+Power
+-----
+
+Sign-off measures the block's power on the testbench's workload run (two
+frames back to back in ``func`` at TT, with ``clk_core`` at 1 GHz and
+``clk_ring`` at 250 MHz), and counts each SRAM at 3 mW on top of its Liberty
+power. Scan shift is not simulated, so ``make shift-power`` estimates it with
+OpenSTA at 100 MHz on both clocks, with every clock gate open and random
+shift data. The table gives release 1.3 (run 25):
+
+=============== ========== ========== ============ ========== ============
+Mode            Total      SRAMs      Clock tree   Registers  Logic and
+                                      and gates               buffers
+=============== ========== ========== ============ ========== ============
+func, workload  54.9 mW    22.7 mW    10.2 mW      9.0 mW     12.9 mW
+shift, estimate 29.7 to    20.4 mW    1.6 mW       2.0 mW     5.7 to
+                43.1 mW                                       19.1 mW
+=============== ========== ========== ============ ========== ============
+
+The SRAM column includes the 18 mW that sign-off adds. Before the SRAMs had
+clock gates of their own (release 1.2), the workload took 67.3 mW, 35.1 mW
+of it in the SRAMs, because each SRAM clock pin drew 2.7 mW in every cycle.
+The estimate for shift has two bounds, because OpenSTA adds up the changes
+of every input of a gate as if none switched together. The lower bound
+allows a logic output at most one change a cycle and so leaves out glitches.
+
 Verification
 ------------
 

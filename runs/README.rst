@@ -251,6 +251,39 @@ clock tree. Overflow, DRC and routed figures follow from global routing on.
      - 84,097
      - 11,711
      - ``release_run_22.rst``
+   * - 23
+     - 33ecd4f
+     - SRAM clock gates, through global routing (stopped in detailed routing)
+     - +24.8 (tree stage, placement estimate)
+     - not recorded
+     - +14.7 (tree stage)
+     - 0
+     - n/a
+     - not recorded
+     - not recorded
+     - ``gating_run_23.rst``
+   * - 24
+     - 229ffd6
+     - clean checkout (``make release-check``), stopped in the tree stage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not recorded
+     - not recorded
+     - ``release_run_25.rst``
+   * - 25
+     - 54daf68
+     - clean checkout to GDS, sign-off and views (``make release-check``), release 1.3
+     - +60.0 (func, SS), +313.0 (shift, SS)
+     - 0
+     - +5.1 (func and shift, FF); +17.6 TT, +22.1 SS
+     - 0
+     - 0
+     - 85,355
+     - 11,823
+     - ``release_run_25.rst``
 
 Figures marked * count every cell on a row, taps included, as the early
 sign-off run or the detailed placer reported them.
@@ -299,6 +332,19 @@ release-check`` at commit 9c9ed06, whose code differs from run 21's only in
 the views' timing sessions. It passes sign-off with hold at +10.7 ps or more
 in every mode and corner.
 
+Run 23 is the first build with a clock gate of its own for each SRAM; it
+showed the tree builder leaving eleven gates late, which would have put the
+insertion delay past its budget, and was stopped in detailed routing. Run
+24, the first release attempt with the fix, was stopped in the tree stage,
+where balancing inserted delay cells without end in front of tree buffers
+that the moved gates had left idle. Run 25 is release 1.3: ``make
+release-check`` at commit 54daf68. Its workload power is 54.9 mW against
+67.3 mW in release 1.2, and it passes every sign-off check but the record,
+whose power and wire length figures moved more than 2% from release 1.2's
+(renewed by ``--record`` in its clone, after which ``--release`` passes).
+Hold at FF is +5.1 ps, 0.9 ps under the 6 ps margin that flat timing at a
+top needs.
+
 RTL freeze
 ----------
 
@@ -320,12 +366,12 @@ utilisation gives for the frozen netlist (3:2, scan flops
 and taps counted) is a core of 233.334 x 155.520 um in a die of
 237.654 x 159.840 um, 37,987 um2.
 
-``signoff.csv`` holds the main figures of run 22's second sign-off run, as
-``signoff run signoff/ele.toml --record`` wrote them in run 22's clone (it
+``signoff.csv`` holds the main figures of run 25's second sign-off run, as
+``signoff run signoff/ele.toml --record`` wrote them in run 25's clone (it
 ended ``SIGNOFF PASS``, 28 passed, with ``record`` not applicable as it
 writes the record); the ``record`` check compares later runs with it. Before
-that it held run 17's figures, which runs 21 and 22 passed (16 of 16), and
-before them run 11's. ``block_figures.txt`` and ``stall_broadcast.txt`` are
-written by ``scripts/figures.py`` from run 22's layout and sign-off
-parasitics, and ``layout.png`` is ``make picture`` on run 22's final
-database.
+that it held run 22's figures, which run 25's first sign-off run failed on
+power and wire length only, and before them run 17's and run 11's.
+``block_figures.txt`` and ``stall_broadcast.txt`` are written by
+``scripts/figures.py`` from run 25's layout and sign-off parasitics, and
+``layout.png`` is ``make picture`` on run 25's final database.

@@ -1,15 +1,15 @@
 name,figure,value
 ele,bench_samples_per_cycle,1.95
-ele,cell_area_um2,11710.6
+ele,cell_area_um2,11822.5
 ele,core_area_um2,36288.1
 ele,die_area_um2,37986.6
 ele,excepted_endpoints,882
 ele,exceptions,12
-ele,hold_slack_ns,0.010675
+ele,hold_slack_ns,0.005139
 ele,max_delays_ns,1
 ele,period_ns,1
-ele,power_mw,67.2596
-ele,setup_slack_ns,0.046411
-ele,synth_cells,77753
-ele,timed_endpoints,36312
-ele,wire_length_um,407965
+ele,power_mw,54.8862
+ele,setup_slack_ns,0.06001
+ele,synth_cells,77880
+ele,timed_endpoints,36324
+ele,wire_length_um,420848

@@ -324,6 +324,17 @@ register, and on top of it 15 ps of clock variation that the tree does not
 share. The insertion delay of ``clk_core`` is held to 350 ps at SS, which the
 SoC's tree must match.
 
+The balancing target and the leaves' threshold voltage steps rest on the
+placement estimate. After detailed routing, the hold step reads the
+extracted design in both modes at SS and FF and takes a register leaf buffer
+one threshold voltage step faster (RVT to LVT, LVT to SLVT) where its
+registers stay under 8 ps of hold or arrive after 345 ps at SS, 5 ps inside
+the insertion budget for the difference between the step's extraction and
+sign-off's. A faster leaf clocks its registers earlier, which gains hold on
+paths into them and lowers the insertion delay. The step is kept only if
+the worst setup slack stays above the setup floor, the worst hold slack
+does not fall while under 8 ps, and no more endpoints end up under 8 ps.
+
 Stage budget
 ------------
 

@@ -98,6 +98,13 @@ export POST_GLOBAL_ROUTE_TCL = $(ELE_FLOW)/scripts/grt_post.tcl
 # once extracted)
 export ELE_ECO_HOLD_MARGIN   = 15
 export ELE_ECO_SETUP_FLOOR   = $(SETUP_SLACK_MARGIN)
+# Register clock leaves one threshold voltage step faster where their
+# registers stay under the leaf margin of hold, or arrive after the insertion
+# bound at SS: 5 ps inside the specification's 350 ps insertion budget, for
+# the difference between this step's extraction and sign-off's (run 25:
+# leaves of u_tile_port's input registers last in both)
+export ELE_ECO_LEAF_MARGIN      = 8
+export ELE_ECO_INSERTION_BOUND  = 345
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(ELE_FLOW)/scripts/supply_layer_rc.tcl

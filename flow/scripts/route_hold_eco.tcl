@@ -28,6 +28,11 @@
 # paths can be slowed further. The log lists every endpoint left under the
 # margin.
 #
+# Then the clock side: the own clock cells of an SRAM whose pins stay under
+# the margin, and the clock leaf buffers of registers that stay under the
+# leaf margin or arrive after the insertion bound at SS, each one threshold
+# voltage step faster where the scenes allow it (hasten_register_clocks).
+#
 # Shared state lives in ::ele_eco. The step's settings have names of their
 # own, since the flow sets SETUP_SLACK_MARGIN and the like only for the
 # stages that use them.
@@ -39,6 +44,9 @@ namespace eval ::ele_eco {
     variable steps {SL L L R}
     variable swaps 0
     variable hastened 0
+    variable leaves_hastened 0
+    variable leaf_margin $::env(ELE_ECO_LEAF_MARGIN)
+    variable insertion_bound $::env(ELE_ECO_INSERTION_BOUND)
     variable reverted 0
     variable spef $::env(RESULTS_DIR)/5_2_route_eco.spef
     variable modes {func shift}
@@ -65,6 +73,21 @@ proc ::ele_eco::load {} {
     }
 }
 
+# Worst slack in ps of one scene, or of all, from a path search. The kept
+# worst slack (sta::worst_slack_cmd) was not renewed after a clock buffer's
+# master changed: on run 25's database it still read +5.68 ps of hold at FF
+# where the paths, and a session that read everything again, gave +8.85 ps.
+proc ::ele_eco::worst {min_max {scene ""}} {
+    set scenes [expr {$scene eq "" ? "" : [list -scenes $scene]}]
+    set worst 1e6
+    foreach path_end [sta::find_timing_paths -path_delay $min_max {*}$scenes \
+                          -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] {
+        set slack [sta::time_sta_ui [$path_end slack]]
+        if {$slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
 proc ::ele_eco::report {label} {
     variable modes
     variable corners
@@ -73,8 +96,7 @@ proc ::ele_eco::report {label} {
         foreach corner $corners {
             set scene [sta::find_scene ${mode}_$corner]
             puts [format "  %s %s: worst setup %.2f ps, worst hold %.2f ps" $mode $corner \
-                [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-                [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+                [worst max $scene] [worst min $scene]]
         }
     }
 }
@@ -204,8 +226,8 @@ proc ::ele_eco::hasten_sram_clocks {mode_name} {
     }
     foreach sram [dict keys $srams] {
         set tag [string map {. _} $sram]
-        set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
-        set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+        set setup_before [worst max]
+        set hold_before [worst min]
         set done {}
         foreach cell_name [list sram_clock_tap_$tag sram_clock_buffer_$tag] {
             set cell [$block findInst $cell_name]
@@ -218,8 +240,8 @@ proc ::ele_eco::hasten_sram_clocks {mode_name} {
             lappend done $cell_name $name
         }
         if {![llength $done]} { continue }
-        set setup_now [sta::time_sta_ui [sta::worst_slack_cmd max]]
-        set hold_now [sta::time_sta_ui [sta::worst_slack_cmd min]]
+        set setup_now [worst max]
+        set hold_now [worst min]
         if {$setup_now < min($setup_before, $setup_floor) || $hold_now < min($hold_before, 0.0)} {
             foreach {cell_name name} $done { replace_cell [get_cells $cell_name] $name }
             puts [format "ECO %s: clock of %s kept (setup %.1f to %.1f ps, hold %.1f to %.1f ps)" \
@@ -229,6 +251,126 @@ proc ::ele_eco::hasten_sram_clocks {mode_name} {
             puts [format "ECO %s: clock of %s one step faster (setup %.1f to %.1f ps, hold %.1f to %.1f ps)" \
                 $mode_name $sram $setup_before $setup_now $hold_before $hold_now]
         }
+    }
+}
+
+# The clock leaves of registers that are late or short of hold, one threshold
+# voltage step faster. The tree's balancing slows leaves by threshold voltage
+# steps toward a target that it estimates at placement; once routed and
+# extracted, the leaves of the tile port's input registers came out last
+# (run 25: 350 to 354 ps at SS, against the 350 ps insertion budget) and the
+# same registers were last under the hold bar at FF (+5.1 ps, tile_data
+# inputs whose data path has no cell left to slow). A faster leaf takes its
+# registers' clock earlier, which lowers the insertion delay and gains hold
+# on paths into them. A leaf is the buffer that drives a register's clock
+# pin. Candidates: the leaves of registers with a hold endpoint under the
+# leaf margin, and of registers whose late clock arrival exceeds the
+# insertion bound. The candidates of a round step together, since a leaf's
+# input load also moves its neighbours' arrivals by a few tenths of a
+# picosecond: on run 25's database each of the tile port's leaves alone left
+# the worst hold where it was or lowered it by 0.2 ps, and all of them
+# together took it from +5.1 to +8.9 ps. A step is taken back if the worst
+# setup slack falls under the setup floor (or under its value before, if
+# that was less), if the worst hold slack falls under its value before while
+# under the leaf margin, or if more hold endpoints end up under the leaf
+# margin; the leaves are then tried one at a time.
+proc ::ele_eco::leaf_of {clock_pin} {
+    set net [$clock_pin getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { continue }
+        set driver [$iterm getInst]
+        if {[regexp {^BUFx[0-9a-z]+_ASAP7_75t_(R|L)$} [[$driver getMaster] getName]]} {
+            return $driver
+        }
+    }
+    return ""
+}
+
+proc ::ele_eco::hold_under {limit} {
+    return [sta::find_timing_paths -path_delay min -slack_max $limit \
+                -group_path_count 100000 -endpoint_path_count 1]
+}
+
+# Steps a list of leaves {name master target ...} together; keeps them if
+# the checks of hasten_register_clocks hold, else takes them back. Returns
+# the number of leaves kept.
+proc ::ele_eco::try_leaves {steps label} {
+    variable leaf_margin
+    variable setup_floor
+    if {![llength $steps]} { return 0 }
+    set setup_before [worst max]
+    set hold_before [worst min]
+    set under_before [llength [hold_under $leaf_margin]]
+    foreach {name master target} $steps { replace_cell [get_cells $name] $target }
+    set setup_now [worst max]
+    set hold_now [worst min]
+    set under_now [llength [hold_under $leaf_margin]]
+    set kept [expr {$setup_now >= min($setup_before, $setup_floor) && $hold_now >= min($hold_before, $leaf_margin)
+                    && $under_now <= $under_before}]
+    if {!$kept} {
+        foreach {name master target} $steps { replace_cell [get_cells $name] $master }
+    }
+    puts [format "ECO leaves %s, %d leaves %s: setup %.1f to %.1f ps, hold %.1f to %.1f ps, endpoints under %s ps %d to %d" \
+        $label [expr {[llength $steps] / 3}] [expr {$kept ? "one step faster" : "taken back"}] \
+        $setup_before $setup_now $hold_before $hold_now $leaf_margin $under_before $under_now]
+    return [expr {$kept ? [llength $steps] / 3 : 0}]
+}
+
+proc ::ele_eco::hasten_register_clocks {} {
+    variable leaf_margin
+    variable insertion_bound
+    variable setup_floor
+    variable leaves_hastened
+    variable block
+    for {set round 1} {$round <= 2} {incr round} {
+        set leaves [dict create]
+        foreach path_end [hold_under $leaf_margin] {
+            set pin [$path_end pin]
+            if {[$pin is_top_level_port]} { continue }
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {[[$inst getMaster] isBlock]} { continue }
+            set clock_pin [$inst findITerm CLK]
+            if {$clock_pin eq "NULL"} { continue }
+            set leaf [leaf_of $clock_pin]
+            if {$leaf ne ""} {
+                dict set leaves [$leaf getName] "hold [format %.1f [sta::time_sta_ui [$path_end slack]]] ps at [get_full_name $pin]"
+            }
+        }
+        set late 0
+        foreach pin [all_registers -clock_pins -clock clk_core] {
+            set arrival [get_property $pin arrival_max_rise]
+            if {![string is double -strict $arrival] || $arrival <= $insertion_bound} { continue }
+            incr late
+            set leaf [leaf_of [sta::sta_to_db_pin $pin]]
+            if {$leaf ne "" && ![dict exists $leaves [$leaf getName]]} {
+                dict set leaves [$leaf getName] "clock [format %.1f $arrival] ps at [get_full_name $pin]"
+            }
+        }
+        puts "ECO leaves round $round: [dict size $leaves] leaves, $late register clock pins after $insertion_bound ps"
+        if {![dict size $leaves]} { break }
+        # the round's leaves together first, then one at a time if together
+        # they fail the checks
+        set steps {}
+        dict for {name reason} $leaves {
+            set master [[[$block findInst $name] getMaster] getName]
+            regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavour
+            set target $stem[dict get {R L L SL} $flavour]
+            if {[[ord::get_db] findMaster $target] eq "NULL"} { continue }
+            lappend steps $name $master $target
+        }
+        set changed [try_leaves $steps "round $round, together"]
+        if {!$changed && [llength $steps] > 3} {
+            foreach {name master target} $steps {
+                incr changed [try_leaves [list $name $master $target] "round $round, alone"]
+            }
+        }
+        foreach {name master target} $steps {
+            set now [[[$block findInst $name] getMaster] getName]
+            puts "ECO leaf round $round: $name [expr {$now eq $target ? "$master to $target" : "kept as $master"}] ([dict get $leaves $name])"
+        }
+        incr leaves_hastened $changed
+        if {!$changed} { break }
     }
 }
 
@@ -325,7 +467,9 @@ file delete $::ele_eco::copy
 ::ele_eco::endpoints before
 ::ele_eco::repair all
 ::ele_eco::hasten_sram_clocks all
+::ele_eco::hasten_register_clocks
 ::ele_eco::report "after the threshold voltage swaps"
 ::ele_eco::endpoints after
 puts "ECO: $::ele_eco::swaps data path cells one threshold voltage step slower,\
-      $::ele_eco::hastened SRAM clock cells one step faster"
+      $::ele_eco::hastened SRAM clock cells one step faster,\
+      $::ele_eco::leaves_hastened register clock leaf steps faster"

@@ -225,7 +225,8 @@ covered yet.
        both corners and the extracted parasitics loaded, and writes its name.
        The hold step's scenes, sign-off and the views name it through
        ``ELE_PORT_REFERENCE``.
-     - ``make hold-step-correlation`` on run 25 (``release_run_25.rst``)
+     - ``make hold-step-correlation`` on runs 25 and 26 (``release_run_25.rst``,
+       ``release_run_26.rst``)
    * - P4
      - The tree builder hung eleven clock gates at the end of its own delay
        chains, and their 150 registers set the balancing target 22 ps later
@@ -235,5 +236,23 @@ covered yet.
      - Gates whose registers are more than 5 ps later than 95% of all
        registers move up their chains before the target is taken, measured
        again for up to four rounds.
-     - run 25 (``release_run_25.rst``), insertion delay from
-       ``scripts/figures.py``
+     - runs 25 and 26 (``release_run_25.rst``, ``release_run_26.rst``),
+       insertion delay from ``scripts/figures.py``: 354.1 ps in run 25 with
+       this fix alone, 342.7 ps in run 26 with P5's
+   * - P5
+     - Balancing slows leaves by threshold voltage steps toward a target
+       that it estimates at placement. Once routed and extracted, seven
+       slowed leaves at the tile port's input registers came out last:
+       those registers set the insertion delay at 354.1 ps, and the
+       ``tile_data`` inputs into them had +5.1 ps of hold at FF, with no
+       cell left to slow on their data paths (run 25).
+     - serious
+     - The hold step after detailed routing takes the leaf buffers of
+       registers under 8 ps of hold, or later than 345 ps at SS, one
+       threshold voltage step faster, the leaves of a round together, and
+       keeps the step only if setup stays above its floor, the worst hold
+       does not fall and no more endpoints fall under 8 ps. Its worst
+       slacks come from a path search, since the kept worst slack was not
+       renewed after a clock buffer's master changed.
+     - run 26 (``release_run_26.rst``): eight leaves, hold at FF +8.2 ps
+       and insertion delay 342.7 ps at sign-off, setup at SS +51.4 ps

@@ -57,20 +57,19 @@ and corner. The table gives the worst hold slack of the block's sign-off
 (register and input paths; outputs are judged at the top's receivers):
 
 ====== ====== ===================== ===================== =====================
-Mode   Corner Release 1.1 (run 17)  Release 1.2 (run 22)  Release 1.3 (run 25)
+Mode   Corner Release 1.1 (run 17)  Release 1.2 (run 22)  Release 1.3 (run 26)
 ====== ====== ===================== ===================== =====================
 func   SS     +25.5 ps              +31.7 ps              +22.1 ps
-func   TT     +20.1 ps              +21.9 ps              +17.6 ps
-func   FF     +8.0 ps               +10.7 ps              +5.1 ps
+func   TT     +20.1 ps              +21.9 ps              +16.2 ps
+func   FF     +8.0 ps               +10.7 ps              +8.2 ps
 shift  SS     +25.5 ps              +31.7 ps              +22.1 ps
-shift  TT     +14.4 ps              +21.9 ps              +17.6 ps
-shift  FF     +3.2 ps               +10.7 ps              +5.1 ps
+shift  TT     +14.4 ps              +21.9 ps              +16.2 ps
+shift  FF     +3.2 ps               +10.7 ps              +8.2 ps
 ====== ====== ===================== ===================== =====================
 
-Release 1.3 (commit 54daf68) leaves only 5.1 ps at FF, on five
-``tile_data`` inputs into their first registers (``tile_data[64]`` at
-5.1 ps, the fifth at 5.9 ps), so a top that times it flat may see hold
-misses of up to about 1 ps there unless its tile path adds delay. Release
+Release 1.3 (commit e71e42e) leaves at least 8.2 ps everywhere; its worst
+paths at FF are a scan input and a load input into their first registers
+(``scan_in[9]`` at 8.2 ps, ``load_data[11]`` at 8.3 ps). Release
 1.2 (commit 9c9ed06) leaves at least 10.7 ps everywhere; its worst paths at
 FF are the load and tile input ports into their first registers
 (``load_data[36]`` at 10.7 ps). Release 1.1 leaves only 3.2 ps on
@@ -79,20 +78,49 @@ that release flat should expect a hold miss there unless its own reset path
 adds delay.
 
 Against release 1.2, the models of release 1.3 move the latest ``clk_core``
-insertion delay from 290.0 to 309.3 ps at SS and from 192.0 to 201.5 ps at
-FF (now at a tile port input register), and the earliest from 234.8 to
-249.3 ps at SS (tile bank 1's clock pin, behind its new clock gate). The
-register tree came out later on this placement, and the port requirements
-move with it (a positive change asks more of the top). At SS the hold
-requirement rises by +22.8 ps on ``tile_*`` (137.6 to 160.4 ps), +9.1 ps
-on ``load_*``, +28.7 ps on ``score_ready`` and +38.5 ps on ``scan_in``, and
-falls by 18.5 ps on ``ring_in_*``; the setup requirement eases by 14.1 ps on
-``tile_*`` and 11.4 ps on ``load_*``. The latest clock-to-output rises by
-15.7 ps on ``load_ready`` and falls by 16.5 ps on ``score_*`` and 25.9 ps on
-``scan_out``. At FF the hold requirement rises by +13.6 ps on ``tile_*``,
-+12.5 ps on ``load_*``, +12.4 ps on ``score_ready`` and +17.5 ps on
-``scan_in``, and the earliest clock-to-output of ``ring_out_*`` falls by
-17.8 ps. The SRAMs' clock gates add no arc at the ports.
+insertion delay from 290.0 to 301.0 ps at SS and from 192.0 to 194.8 ps at
+FF, and the earliest from 234.8 to 249.3 ps at SS (tile bank 1's clock pin,
+behind its new clock gate). The register tree came out later on this
+placement, and the port requirements move with it. The table gives the
+worst requirement of each interface from flat timing of the final
+database, as ``make check-views`` reads it, for release 1.2 (run 22) and
+release 1.3 (run 26); a positive change asks more of the top, except on
+the earliest clock-to-output, where a negative one does. Hold and
+setup are what the top must give at the pin after the clock edge and
+before it, output the latest and earliest the clock-to-output delay. The
+SRAMs' clock gates add no arc at the ports.
+
+=========== ================== ======= ======= ======= ======= ======= =======
+Requirement Ports              SS 1.2  SS 1.3  change  FF 1.2  FF 1.3  change
+=========== ================== ======= ======= ======= ======= ======= =======
+hold        ``tile_*``         137.6   156.8   +19.2   118.2   125.9   +7.7
+hold        ``load_*``         176.5   182.9   +6.4    120.1   131.3   +11.2
+hold        ``score_ready``    142.4   171.2   +28.8   108.5   121.0   +12.5
+hold        ``ring_in_*``      50.6    32.3    -18.3   39.3    36.1    -3.2
+hold        ``scan_in``        161.2   200.8   +39.6   113.6   131.3   +17.7
+setup       ``tile_*``         -63.0   -63.3   -0.3    -74.1   -83.0   -8.9
+setup       ``load_*``         -84.6   -96.1   -11.5   -82.3   -88.9   -6.6
+setup       ``score_ready``    35.0    45.4    +10.4   -9.9    -10.8   -0.9
+setup       ``ring_in_*``      25.9    31.9    +6.0    -5.0    -1.9    +3.1
+setup       ``scan_in``        -38.2   -44.5   -6.3    -23.4   -26.8   -3.4
+setup       ``rst_core_n``     -109.9  -133.7  -23.8   -90.0   -94.0   -4.0
+setup       ``rst_ring_n``     5.9     21.3    +15.4   -8.8    -3.8    +5.0
+latest      ``tile_ready``     465.8   452.2   -13.6   268.4   267.7   -0.7
+latest      ``load_ready``     461.5   475.8   +14.3   271.6   281.3   +9.7
+latest      ``score_*``        481.0   464.4   -16.6   271.6   266.4   -5.2
+latest      ``ring_out_*``     330.1   335.2   +5.1    177.2   179.2   +2.0
+latest      ``scan_out``       517.7   493.0   -24.7   310.9   291.1   -19.8
+earliest    ``tile_ready``     446.4   421.4   -25.0   258.8   255.0   -3.8
+earliest    ``load_ready``     435.5   450.7   +15.2   259.2   268.9   +9.7
+earliest    ``score_*``        376.8   396.9   +20.1   222.7   238.0   +15.3
+earliest    ``ring_out_*``     260.8   228.4   -32.4   148.0   130.2   -17.8
+earliest    ``scan_out``       298.4   294.3   -4.1    173.5   167.2   -6.3
+=========== ================== ======= ======= ======= ======= ======= =======
+
+All figures in ps. Against release 1.3's first build (run 25, commit
+54daf68, replaced by run 26), the hold step's faster clock leaves at the tile
+port's input registers lower the ``tile_*`` hold requirement by 3.6 ps at
+SS and 5.9 ps at FF and raise its setup requirement by 13.8 and 5.7 ps.
 
 Against release 1.1, the models of release 1.2 move the latest ``clk_core``
 insertion delay from 286.8 to 290.0 ps at SS and from 185.5 to 192.0 ps at
@@ -146,7 +174,7 @@ pitch along the straps matters: pads 80 um apart, fed at one point each, gave
 4.4% on VDD and 6.9% on VSS, against 1.6% and 1.9% with this pattern
 (workload power 66.8 mW, the six SRAM macros counted at 3 mW each).
 
-On the workload, release 1.3 takes 54.9 mW at TT (run 25, commit 54daf68),
+On the workload, release 1.3 takes 54.9 mW at TT (run 26, commit e71e42e),
 22.7 mW of it in the SRAMs (the 18 mW that sign-off adds for them included)
 and 10.2 mW in the clock trees and gates, with a static drop of 1.53%.
 Release 1.2 took 67.3 mW, 35.1 mW of it in the SRAMs. Each SRAM is now
@@ -203,7 +231,7 @@ Netlists
 ~~~~~~~~
 
 ``ele.v`` is the final gate-level netlist with its 85,361 logic cells and
-macros (release 1.3, run 25), for timing and equivalence. ``ele_lvs.v`` adds
+macros (release 1.3, run 26), for timing and equivalence. ``ele_lvs.v`` adds
 4,694 taps, 48,417 fillers and 64,739 decaps, and connects every one of its
 203,211 instances to VDD and VSS, which are ports of the module.
 
@@ -240,13 +268,13 @@ instead of 5.8 ps, and a setup slack of 76.3 ps instead of 191.3 ps.
 ====== ====== ========= ============ ============ ============
 Mode   Corner Clock     Mean (ps)    Late (ps)    Early (ps)
 ====== ====== ========= ============ ============ ============
-func   SS     clk_core  300.06       325.87       274.47
+func   SS     clk_core  300.10       327.13       273.63
 func   SS     clk_ring  132.91       142.35       122.47
-func   FF     clk_core  181.16       194.97       167.12
+func   FF     clk_core  181.24       196.14       166.73
 func   FF     clk_ring  79.60        85.64        74.52
-shift  SS     clk_core  300.06       325.87       274.47
+shift  SS     clk_core  300.10       327.13       273.63
 shift  SS     clk_ring  132.91       142.35       122.47
-shift  FF     clk_core  181.16       194.97       167.12
+shift  FF     clk_core  181.24       196.14       166.73
 shift  FF     clk_ring  79.60        85.64        74.52
 ====== ====== ========= ============ ============ ============
 
@@ -257,10 +285,10 @@ that the flow SDC constrains:
 ====== ====== ================ ================ ================ ================
 Mode   Corner Setup, flow (ps) Setup, hand-off  Hold, flow (ps)  Hold, hand-off
 ====== ====== ================ ================ ================ ================
-func   SS     60.010           60.010           22.124           22.124
-func   FF     206.917          206.917          5.139            5.144
-shift  SS     312.985          312.985          22.124           22.124
-shift  FF     647.155          647.155          5.139            5.144
+func   SS     51.433           51.432           22.125           22.125
+func   FF     200.328          200.325          8.172            8.176
+shift  SS     313.906          313.906          22.125           22.125
+shift  FF     652.429          652.429          8.172            8.176
 ====== ====== ================ ================ ================ ================
 
 These sessions read the sequential libraries as the flow and sign-off do,
@@ -271,10 +299,10 @@ register behind the gates and takes the same reference registers as
 endpoints behind the gates were untimed in ``shift``, its reference arrival
 was that of the ungated registers alone (293.59 ps at SS against 284.11 ps
 in ``func``), and its figures were not sign-off's. The tables above are from
-the views of release 1.3 (run 25, commit 54daf68): the reference pins'
+the views of release 1.3 (run 26, commit e71e42e): the reference pins'
 arrivals from the comments of the hand-off SDCs, the slacks from ``make
 check-views``. These slacks are read on the views' own SPEF; sign-off reads
-hold at FF at 5.139 ps.
+hold at FF at 8.172 ps.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -288,13 +316,13 @@ every arc, so the model is written from a copy without
 
 The clock pins carry the block's insertion delay as ``min_clock_tree_path``
 and ``max_clock_tree_path``. The top balances its clock to these figures,
-rising edge, from the models of release 1.3 (run 25, commit 54daf68):
+rising edge, from the models of release 1.3 (run 26, commit e71e42e):
 
 ========= ====== ============== ==============
 Clock     Corner Earliest (ps)  Latest (ps)
 ========= ====== ============== ==============
-clk_core  SS     249.3          309.3
-clk_core  FF     151.7          201.5
+clk_core  SS     249.3          301.0
+clk_core  FF     151.8          194.8
 clk_ring  SS     105.8          125.6
 clk_ring  FF     66.9           82.0
 ========= ====== ============== ==============
@@ -374,7 +402,7 @@ commit 9c9ed06) all 697, with the FF model's clock-to-output compared with
 the earliest path, the largest difference again 0.56 ps. Release 1.2's FF
 model has its clock-to-output tables moved by up to 20.8 ps
 (``scan_out[1]``, falling), and ``make test-check-views`` passed on its
-views. On release 1.3 (run 25, commit 54daf68) all 697 pass again, the
+views. On release 1.3 (run 26, commit e71e42e) all 697 pass again, the
 largest difference of a model from flat timing 0.59 ps, and ``make
 test-check-views`` passes.
 On run 7 eleven outputs had missed by up to 14.3 ps, because their last

@@ -284,6 +284,17 @@ clock tree. Overflow, DRC and routed figures follow from global routing on.
      - 85,355
      - 11,823
      - ``release_run_25.rst``
+   * - 26
+     - e71e42e
+     - clean checkout to GDS, sign-off and views (``make release-check``), release 1.3
+     - +51.4 (func, SS), +313.9 (shift, SS)
+     - 0
+     - +8.2 (func and shift, FF); +16.2 TT, +22.1 SS
+     - 0
+     - 0
+     - 85,355
+     - 11,823
+     - ``release_run_26.rst``
 
 Figures marked * count every cell on a row, taps included, as the early
 sign-off run or the detailed placer reported them.
@@ -343,7 +354,12 @@ release-check`` at commit 54daf68. Its workload power is 54.9 mW against
 whose power and wire length figures moved more than 2% from release 1.2's
 (renewed by ``--record`` in its clone, after which ``--release`` passes).
 Hold at FF is +5.1 ps, 0.9 ps under the 6 ps margin that flat timing at a
-top needs.
+top needs, and the insertion delay 354.1 ps, over its 350 ps budget. Run 26
+replaces it as release 1.3: ``make release-check`` at commit e71e42e, whose
+hold step also takes the clock leaves of late or hold-short registers one
+threshold voltage step faster. It passes sign-off, the record included,
+with hold at +8.2 ps at FF, setup at +51.4 ps at SS and the insertion delay
+at 342.7 ps, and every own check and the views pass.
 
 RTL freeze
 ----------
@@ -369,9 +385,10 @@ and taps counted) is a core of 233.334 x 155.520 um in a die of
 ``signoff.csv`` holds the main figures of run 25's second sign-off run, as
 ``signoff run signoff/ele.toml --record`` wrote them in run 25's clone (it
 ended ``SIGNOFF PASS``, 28 passed, with ``record`` not applicable as it
-writes the record); the ``record`` check compares later runs with it. Before
+writes the record); the ``record`` check compares later runs with it, and
+run 26's sign-off run passed it (16 of 16). Before
 that it held run 22's figures, which run 25's first sign-off run failed on
 power and wire length only, and before them run 17's and run 11's.
 ``block_figures.txt`` and ``stall_broadcast.txt`` are written by
-``scripts/figures.py`` from run 25's layout and sign-off parasitics, and
-``layout.png`` is ``make picture`` on run 25's final database.
+``scripts/figures.py`` from run 26's layout and sign-off parasitics, and
+``layout.png`` is ``make picture`` on run 26's final database.

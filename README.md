@@ -8,9 +8,9 @@ frame, sampled, projected through a two-coefficient lens model into the
 orientation penalty to its particle's 24-bit score. The block is one flat hard
 macro on ASAP7 at 1.0 GHz with six SRAM macros and two projection lanes.
 
-![Routed layout of run 25](runs/layout.png)
+![Routed layout of run 26](runs/layout.png)
 
-The routed block of run 25 (release 1.3), drawn by `make picture` from its
+The routed block of run 26 (release 1.3), drawn by `make picture` from its
 final database: the six SRAM macros as pale green blocks (tile banks along
 the north edge, pose buffer north-east, segment buffer south-east), the
 standard cells in grey under the signal and clock routing of M2 to M7, each
@@ -19,85 +19,83 @@ taps, fill and decaps are left out.
 
 ## Status
 
-**Release 1.3 is commit 54daf68**, built by run 25
-(`runs/release_run_25.rst`): `make release-check` at that commit, a clean
+**Release 1.3 is commit e71e42e**, built by run 26
+(`runs/release_run_26.rst`): `make release-check` at that commit, a clean
 clone with every stage from synthesis to the views in one go on twelve
-threads, 2 hours 49 minutes. Each SRAM is now clocked through a clock gate of its own,
-enabled in the cycles that read or write it, which takes the workload power
-from 67.3 mW (release 1.2) to **54.9 mW**, under the 57 mW target. Its
-sign-off run passes every check but the record (`SIGNOFF FAIL ele: 28
-passed; failed: record`): `runs/signoff.csv` still held release 1.2's
-figures, and the power and the wire length moved by more than 2%. In the
-same clone `signoff run signoff/ele.toml --record` wrote the file anew
-(`SIGNOFF PASS ele: 28 passed`, the record not compared as it writes it), and `signoff run signoff/ele.toml --release` against it ends
-`SIGNOFF PASS ele: 29 passed` (record 16 of 16).
+threads, 3 hours 3 minutes. Each SRAM is clocked through a clock gate of
+its own, enabled in the cycles that read or write it, which takes the
+workload power from 67.3 mW (release 1.2) to **54.9 mW**, under the 57 mW
+target. Its sign-off run passes every check, the record included
+(`SIGNOFF PASS ele: 29 passed`), and so does `signoff run
+signoff/ele.toml --release` in the same clone (29 passed, record 16 of 16).
+`make signoff` ends without an error: every own check and the views pass.
 
 - Timing passes in `func` and `shift` at SS, TT and FF. Setup at SS is
-  +60.0 ps in `func` (the segment buffer's new clock gate enable) and
-  +313.0 ps in `shift`. Hold is +22.1 ps at SS, +17.6 ps at TT and
-  **+5.1 ps at FF**, at five `tile_data` inputs into their first registers.
+  +51.4 ps in `func` (`tile_data` inputs into their first registers) and
+  +313.9 ps in `shift`. Hold is +22.1 ps at SS, +16.2 ps at TT and
+  +8.2 ps at FF, above the 6 ps that flat timing at a top may take from a
+  block.
+- The clk_core insertion delay is 342.7 ps at SS, within its 350 ps budget,
+  the register skew 20.0 ps and the unshared clock variation 9.7 ps, within
+  the stage budget.
 - Routing, DRC and LVS pass, and so does the IR drop (1.53%). Our own
   simulations pass on the final database (scan shift through all sixteen
   chains, scan capture, reset simulation on three netlists), and so do the
-  SLVT share, the proof of the SRAM clock gates and, for the first time, the
-  register skew (19.8 ps at SS) and unshared clock variation (9.7 ps)
-  against the stage budget. The views pass their check (`VIEWS CHECK PASS`, 697 items,
-  timing models within 0.59 ps of flat timing), and the hold step's worst
-  endpoints agree with sign-off's (`PASS 80 of 80`), now that both name the
-  same port budget reference register.
-- Open: hold at FF is 0.9 ps under the 6 ps that flat timing at a top may
-  take from a block (release 1.2: +10.7 ps). The hold step could not slow
-  those input paths further. Stepping the four clock leaf buffers of those
-  registers one threshold voltage faster gave +6.81 ps at FF and +52.2 ps
-  of setup at SS in a trial on run 25's database, which is the next step.
-  The clk_core insertion delay is 354.1 ps at SS, 4.1 ps over its 350 ps
-  budget (release 1.2: 330.5 ps), since the register tree came out later on
-  this placement. Both are listed in `signoff/pending`. The locked bench no
-  longer sees a read of stale SRAM data, since a gated SRAM model keeps its
-  last word (design review P2). Four mutants survive, listed with their
-  reasons. `make signoff` therefore ends with an error from the record and
-  `make figures`.
+  SLVT share and the proof of the SRAM clock gates. The views pass their
+  check (`VIEWS CHECK PASS`, 697 items, timing models within 0.59 ps of
+  flat timing), and the hold step's worst endpoints agree with sign-off's
+  (`PASS 80 of 80`).
+- Open: the locked bench no longer sees a read of stale SRAM data, since a
+  gated SRAM model keeps its last word (design review P2). Four mutants
+  survive, listed with their reasons in `signoff/pending`.
+
+Run 25 (commit 54daf68), the first build of release 1.3, missed two release
+1.2 bars with the tile port's input registers: hold at FF by 0.9 ps and the
+insertion delay by 4.1 ps (`runs/release_run_25.rst`). Commit e71e42e adds
+to the hold step after detailed routing a step that takes the clock leaf
+buffers of registers under 8 ps of hold, or later than 345 ps at SS, one
+threshold voltage step faster; on run 26 it stepped eight leaves.
 
 Release 1.2 (run 22, commit 9c9ed06) was signed off before it and rebuilds
 from its commit with its own commands (`runs/release_run_22.rst`); it draws
 67.3 mW on the workload and leaves +10.7 ps of hold at FF. Release 1.1 (run
 17, commit 38a1a0c) and release 1.0 (run 10, commit e524302, not signed
-off) came before. Every figure below is from run 25 at commit 54daf68, from
+off) came before. Every figure below is from run 26 at commit e71e42e, from
 its sign-off run or from our scripts on its final database, except the hold
 buffer count by class at the tree stage (run 13, commit 78fc492).
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Power on the workload (`power_mw`, SRAMs at 3 mW each included) | at most 57.0 mW | 54.9 mW (release 1.2: 67.3 mW) | sign-off, run 25, 54daf68 |
-| Sustained scoring rate (`FIGURE samples_per_cycle`, workload run) | at least 1.6 samples a cycle | 1.95 | sign-off goals, run 25, 54daf68 |
-| clk_core setup at SS, func | +41 ps or more | +60.0 ps (FF +206.9, TT +161.1) | sign-off, run 25, 54daf68 |
-| Setup at SS, shift | 0 or more | +313.0 ps | sign-off, run 25, 54daf68 |
-| Hold, every mode and corner | 0 or more | +5.1 ps worst (func and shift at FF, `tile_data[64]`) | sign-off, run 25, 54daf68 |
-| Hold margin left for flat timing at a top | +6 ps or more, every mode and corner | +5.1 ps at FF (open), +17.6 ps at TT, +22.1 ps at SS, in both modes (release 1.2: +10.7 ps at FF) | sign-off, run 25, 54daf68 |
-| Post-route hold step against sign-off | worst 20 endpoints of each mode within 1 ps | 80 of 80, with the port budget reference picked once (release 1.2: 77 of 80, from another register picked in each session) | `scripts/hold_step_correlation.py`, run 25, 54daf68 |
-| FF timing model's clock-to-output against flat timing's earliest | within 5 ps | within 0.59 ps | `make check-views`, run 25, 54daf68 |
-| Clock slew | sign-off limit | 29.4 ps worst | sign-off, run 25, 54daf68 |
-| Signal slew, capacitance | Liberty and SDC limits | pass (electrical 13 of 13) | sign-off, run 25, 54daf68 |
-| Port budgets, constraints, crossings | sign-off | pass (port skew 27.8 ps) | sign-off, run 25, 54daf68 |
-| DRC, LVS, routing | sign-off | pass: 0 router violations, 0 DRC markers judged, LVS traced to the cells' pins (the platform has no LVS deck) | sign-off, run 25, 54daf68 |
-| Static IR drop | 3% per rail | 1.53% worst, fed at the landing points | sign-off, run 25, 54daf68 |
-| Equivalence, RTL match | sign-off | pass | sign-off, run 25, 54daf68 |
-| Gate-level simulation | every run on both netlists | pass, 22 of 22 | sign-off, run 25, 54daf68 |
-| Bench, coverage, mutants | 90% lines and branches, mutant bars | 100% lines, 99.6% branches; 28 of 30 and 18 of 20 caught | sign-off, run 25, 54daf68 |
-| SRAM clock gates | each SRAM clocked exactly when enabled or in reset | proven on the RTL, 6 of 6 (`MACRO CLOCK CHECK PASS`) | `make macro-clock-check`, run 25, 54daf68 |
-| Cells | about 50,000 (ceiling 100,000) | 77,880 synthesised, 85,355 placed | sign-off, run 25, 54daf68 |
-| Outline | 3:2, 54% at the floorplan, die at most 37,987 um2 | die 237.654 x 159.840 um, 37,987 um2; 56.6% after routing | sign-off, run 25, 54daf68 |
+| Power on the workload (`power_mw`, SRAMs at 3 mW each included) | at most 57.0 mW | 54.9 mW (release 1.2: 67.3 mW) | sign-off, run 26, e71e42e |
+| Sustained scoring rate (`FIGURE samples_per_cycle`, workload run) | at least 1.6 samples a cycle | 1.95 | sign-off goals, run 26, e71e42e |
+| clk_core setup at SS, func | +41 ps or more | +51.4 ps (FF +200.3, TT +150.6) | sign-off, run 26, e71e42e |
+| Setup at SS, shift | 0 or more | +313.9 ps | sign-off, run 26, e71e42e |
+| Hold, every mode and corner | 0 or more | +8.2 ps worst (func and shift at FF, `scan_in[9]`) | sign-off, run 26, e71e42e |
+| Hold margin left for flat timing at a top | +6 ps or more, every mode and corner | +8.2 ps at FF, +16.2 ps at TT, +22.1 ps at SS, in both modes (release 1.2: +10.7 ps at FF; run 25: +5.1 ps) | sign-off, run 26, e71e42e |
+| Post-route hold step against sign-off | worst 20 endpoints of each mode within 1 ps | 80 of 80, with the port budget reference picked once (release 1.2: 77 of 80, from another register picked in each session) | `scripts/hold_step_correlation.py`, run 26, e71e42e |
+| FF timing model's clock-to-output against flat timing's earliest | within 5 ps | within 0.59 ps | `make check-views`, run 26, e71e42e |
+| Clock slew | sign-off limit | 29.4 ps worst | sign-off, run 26, e71e42e |
+| Signal slew, capacitance | Liberty and SDC limits | pass (electrical 13 of 13) | sign-off, run 26, e71e42e |
+| Port budgets, constraints, crossings | sign-off | pass (port skew 19.8 ps) | sign-off, run 26, e71e42e |
+| DRC, LVS, routing | sign-off | pass: 0 router violations, 0 DRC markers judged, LVS traced to the cells' pins (the platform has no LVS deck) | sign-off, run 26, e71e42e |
+| Static IR drop | 3% per rail | 1.53% worst, fed at the landing points | sign-off, run 26, e71e42e |
+| Equivalence, RTL match | sign-off | pass | sign-off, run 26, e71e42e |
+| Gate-level simulation | every run on both netlists | pass, 22 of 22 | sign-off, run 26, e71e42e |
+| Bench, coverage, mutants | 90% lines and branches, mutant bars | 100% lines, 99.6% branches; 28 of 30 and 18 of 20 caught | sign-off, run 26, e71e42e |
+| SRAM clock gates | each SRAM clocked exactly when enabled or in reset | proven on the RTL, 6 of 6 (`MACRO CLOCK CHECK PASS`) | `make macro-clock-check`, run 26, e71e42e |
+| Cells | about 50,000 (ceiling 100,000) | 77,880 synthesised, 85,355 placed | sign-off, run 26, e71e42e |
+| Outline | 3:2, 54% at the floorplan, die at most 37,987 um2 | die 237.654 x 159.840 um, 37,987 um2; 56.6% after routing | sign-off, run 26, e71e42e |
 | Hold buffers at the tree stage | by class | 4,442: 1,566 scan links, 2,312 functional, 564 ports (run 7: 12,143) | `scripts/clock_tree_report.tcl`, run 13, 78fc492 |
-| SLVT share | at most 32% of cells | 7.31% | `scripts/figures.py`, run 25, 54daf68 |
-| clk_core insertion delay | 350 ps at SS | 354.1 ps (open; release 1.2: 330.5 ps) | `scripts/figures.py`, run 25, 54daf68 |
-| clk_core skew between registers, no derates | 25 ps (stage budget) | 19.8 ps at SS, 19.4 ps at FF (release 1.2: 34.3 ps at SS) | `scripts/figures.py`, run 25, 54daf68 |
-| clk_core clock variation the tree does not share | 15 ps (stage budget) | 9.7 ps at SS, 5.3 ps at FF (release 1.2: 28.2 ps at SS) | `scripts/figures.py`, run 25, 54daf68 |
-| Stall nets, flat timing | figure | +60 ps at SS (+489 at FF), 6,712 flops and the segment buffer's gate reached | `runs/stall_broadcast.txt`, run 25, 54daf68 |
-| Broadcast nets (start point, step, lens and intrinsic constants), flat timing | figure | +149 ps at SS (+509 at FF), 538 flops reached | `runs/stall_broadcast.txt`, run 25, 54daf68 |
-| Scan shift, all sixteen chains | pass | pass, 8,507 scan flops | `scripts/scan_shift.py`, run 25, 54daf68 |
-| Scan capture with stall and enable faults | faults detected | pass | `scripts/scan_capture.py`, run 25, 54daf68 |
-| No unknown control output after reset | pass | pass on RTL, synthesised and final netlists | `scripts/reset_xsim.py`, run 25, 54daf68 |
-| Hand-off views against the database and flat timing | pass | `VIEWS CHECK PASS`, 697 items; timing models within 0.59 ps of flat timing; `TEST PASS` | `make check-views`, run 25, 54daf68 |
+| SLVT share | at most 32% of cells | 7.31% | `scripts/figures.py`, run 26, e71e42e |
+| clk_core insertion delay | 350 ps at SS | 342.7 ps (release 1.2: 330.5 ps; run 25: 354.1 ps) | `scripts/figures.py`, run 26, e71e42e |
+| clk_core skew between registers, no derates | 25 ps (stage budget) | 20.0 ps at SS, 15.3 ps at FF (release 1.2: 34.3 ps at SS) | `scripts/figures.py`, run 26, e71e42e |
+| clk_core clock variation the tree does not share | 15 ps (stage budget) | 9.7 ps at SS, 6.0 ps at FF (release 1.2: 28.2 ps at SS) | `scripts/figures.py`, run 26, e71e42e |
+| Stall nets, flat timing | figure | +60 ps at SS (+490 at FF), 6,712 flops and the segment buffer's gate reached | `runs/stall_broadcast.txt`, run 26, e71e42e |
+| Broadcast nets (start point, step, lens and intrinsic constants), flat timing | figure | +146 ps at SS (+507 at FF), 538 flops reached | `runs/stall_broadcast.txt`, run 26, e71e42e |
+| Scan shift, all sixteen chains | pass | pass, 8,507 scan flops | `scripts/scan_shift.py`, run 26, e71e42e |
+| Scan capture with stall and enable faults | faults detected | pass | `scripts/scan_capture.py`, run 26, e71e42e |
+| No unknown control output after reset | pass | pass on RTL, synthesised and final netlists | `scripts/reset_xsim.py`, run 26, e71e42e |
+| Hand-off views against the database and flat timing | pass | `VIEWS CHECK PASS`, 697 items; timing models within 0.59 ps of flat timing; `TEST PASS` | `make check-views`, run 26, e71e42e |
 
 Closed: specification, interface and integration notes; reference model and
 cases; the RTL (frozen at 37b28bf, two changes since, the last the SRAM
@@ -106,18 +104,20 @@ constraints for both modes, with the port budget reference picked once; the
 flow to GDS with our own scan stitching and reordering, clock tree
 balancing, shift hold repair, post-route hold step and power grid scripts;
 the supply landing pattern; the workload power target; the register skew
-and unshared clock variation against the stage budget (run 25); the clock
-slew, the frozen outline, gate-level simulation of the final netlist; the view
-writers and their check; the scan capture simulation (design review S3);
-our own checks, each seen to fail once on a bad input.
+and unshared clock variation against the stage budget (run 25, again in run
+26); the hold margin for flat timing at a top and the clk_core insertion
+delay (run 26); the clock slew, the frozen outline, gate-level simulation of
+the final netlist; the view writers and their check; the scan capture
+simulation (design review S3); our own checks, each seen to fail once on a
+bad input.
 
-Open (`signoff/pending`): hold at FF 0.9 ps under the +6 ps margin, with the
-fix tried but not applied; the clk_core insertion delay 4.1 ps over its
-budget; four mutants that survive the bench without changing any port, with
-their reasons. Open outside it: the locked bench's blindness to a read of
-stale SRAM data (design review P2). The detailed router does not repeat a
-run exactly; the tree builder does, on one placement at 1, 4 and 12 threads
-(`runs/gating_run_23.rst`).
+Open (`signoff/pending`): four mutants that survive the bench without
+changing any port, with their reasons. Open outside it: the locked bench's
+blindness to a read of stale SRAM data (design review P2). The detailed
+router does not repeat a run exactly (runs 25 and 26 from one placement and
+tree: 17,331 and 17,300 violations after the first pass); the tree builder
+does, on one placement at 1, 4 and 12 threads (`runs/gating_run_23.rst`),
+and runs 25 and 26 wrote the same tree.
 
 ## Hand-off views
 
@@ -160,7 +160,7 @@ It checks the generated cases against the model, runs `signoff run
 signoff/ele.toml --only lock,design,bench,mutants,coverage`, takes the design
 through detailed placement with the placement gate and the floorplan and scan
 check (`make ci-place`), and runs `signoff run --early` on the placed
-database. A CI run from a clean clone with an empty home folder took 13 minutes on four threads at commit 078905d, 39 minutes at commit e524302 while a detailed route ran beside it, 39 minutes at commit 7c8cce6 beside run 14's placement and tree stages, 41 minutes at commit 2bcad4c beside run 15's detailed routing, 43 minutes at commit 7fcf484 beside run 15's own checks and views, 40 minutes at commit 38a1a0c beside run 17's first stages, 40 minutes at commit fa0f20e beside run 17's further sign-off runs, 29 minutes at commit a327b8a beside run 20's first stages, 30 minutes at commit e74c8b1 beside run 21's detailed routing, 35 minutes at commit 9c9ed06 on three cores beside run 22's first stages, and 24 minutes at commit d59b505 beside run 25's global and detailed routing.
+database. A CI run from a clean clone with an empty home folder took 13 minutes on four threads at commit 078905d, 39 minutes at commit e524302 while a detailed route ran beside it, 39 minutes at commit 7c8cce6 beside run 14's placement and tree stages, 41 minutes at commit 2bcad4c beside run 15's detailed routing, 43 minutes at commit 7fcf484 beside run 15's own checks and views, 40 minutes at commit 38a1a0c beside run 17's first stages, 40 minutes at commit fa0f20e beside run 17's further sign-off runs, 29 minutes at commit a327b8a beside run 20's first stages, 30 minutes at commit e74c8b1 beside run 21's detailed routing, 35 minutes at commit 9c9ed06 on three cores beside run 22's first stages, 24 minutes at commit d59b505 beside run 25's global and detailed routing, and 26 minutes at commit e71e42e beside run 26's first stages.
 
 The whole build is
 
@@ -186,7 +186,7 @@ run's workload power by class, unit and clock gate, and `make shift-power`
 estimates the power in scan shift.
 Every step runs even after one fails, and the target fails if any did. `make
 release-check` does the same in a clean clone beside this checkout, with its
-build folder under `/var/cache`; it took 3 hours 3 minutes on twelve threads in run 17, 2 hours 45 minutes in run 22 (release 1.2) and 2 hours 49 minutes in run 25 (release 1.3), views included. To rebuild a release, check out its commit (release 1.3: 54daf68; release 1.2: 9c9ed06; release 1.1: 38a1a0c) and run `make release-check NUM_CORES=12`; at a fixed thread count the flow repeats every stage metric and cell place up to global routing, and closely, not exactly, after it. Commit d59b505 after release 1.3 changes only the constraints' fallback where the hold step's reference file does not exist yet (sign-off's early check in CI), which the release build never meets. Other targets: `make synth`,
+build folder under `/var/cache`; it took 3 hours 3 minutes on twelve threads in run 17, 2 hours 45 minutes in run 22 (release 1.2), 2 hours 49 minutes in run 25 and 3 hours 3 minutes in run 26 (release 1.3), views included. To rebuild a release, check out its commit (release 1.3: e71e42e; release 1.2: 9c9ed06; release 1.1: 38a1a0c) and run `make release-check NUM_CORES=12`; at a fixed thread count the flow repeats every stage metric and cell place up to global routing, and closely, not exactly, after it. Other targets: `make synth`,
 `floorplan`, `place`, `cts` (the tree stage, then hold repair in `shift`),
 `grt`, `route`, `cases` (regenerates `tests/cases/`), `picture`. The build
 folder is `build/`.

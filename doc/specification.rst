@@ -452,10 +452,7 @@ frames back to back in ``func`` at TT, with ``clk_core`` at 1 GHz and
 ``clk_ring`` at 250 MHz), and counts each SRAM at 3 mW on top of its Liberty
 power. Scan shift is not simulated, so ``make shift-power`` estimates it with
 OpenSTA at 100 MHz on both clocks, with every clock gate open and random
-shift data. The table gives release 1.3: the workload from run 26's
-sign-off, and the shift estimate from run 25, the first build of release
-1.3, whose netlist differs from run 26's only in the threshold voltage of
-some cells:
+shift data. The table gives release 1.3 (run 26):
 
 =============== ========== ========== ============ ========== ============
 Mode            Total      SRAMs      Clock tree   Registers  Logic and

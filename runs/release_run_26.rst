@@ -152,8 +152,35 @@ block figures, all of which pass: SLVT share 7.31%, insertion delay
 342.7 ps, skew 20.0 ps and variation 9.7 ps at SS. ``make views`` and
 ``make check-views`` ended ``VIEWS CHECK PASS``, 697 items, the timing
 models within 0.59 ps of flat timing, and ``make test-check-views`` ended
-``TEST PASS``. ``make power-breakdown`` and ``make shift-power`` were not
-run on this build; the power split below is sign-off's own.
+``TEST PASS``. ``make power-breakdown`` reproduced sign-off's instance
+power for all 203,211 instances, and ``make shift-power`` estimated scan
+shift at 11.7 to 25.1 mW (29.7 to 43.1 mW with the 18 mW SRAM allowance),
+as on run 25.
+
+Power
+-----
+
+================================ ============== ============== ==============
+Class (``make power-breakdown``)   Run 22 (mW)    Run 25 (mW)    Run 26 (mW)
+================================ ============== ============== ==============
+SRAM clock pins                          16.140          3.887          3.887
+SRAM, other pins and leakage              0.984          0.849          0.849
+SRAM allowance added by sign-off         18.000         18.000         18.000
+clock tree above the gates                2.355          2.140          2.154
+clock tree below the gates                7.701          7.867          7.867
+clock gates                               0.204          0.228          0.228
+register clock pins                       6.158          6.159          6.160
+register data                             2.843          2.816          2.817
+combinational logic                      10.662         10.652         10.652
+repair and port buffers                   2.212          2.288          2.288
+total (sign-off's ``power_mw``)          67.260         54.886         54.901
+================================ ============== ============== ==============
+
+Seven of the eight leaves that the hold step made faster sit on the
+ungated tree, which the breakdown counts as the tree above the gates; that
+class gained 0.014 mW, and every other class moved by 0.001 mW or less. The saving against release 1.2 is that of
+the SRAM clock gates, 12.25 mW in the SRAM clock pins and 0.14 mW in their
+other pins (``release_run_25.rst``).
 
 Before and after
 ----------------
@@ -184,9 +211,6 @@ Mutants caught                     29 of 30, 18 of 20        28 of 30, 18 of 20 
 Detailed routing                   63.7 min                  66.8 min                  70.3 min
 ================================== ========================= ========================= =========================
 
-Clock power rose by 0.014 mW with the eight faster leaves. The power saving of
-release 1.3 against 1.2 is that of run 25, by class in
-``release_run_25.rst``.
 
 Stage times
 -----------
@@ -203,4 +227,4 @@ Not checked
 
 The locked bench no longer sees a read of stale SRAM data (design review
 P2). Mutants 19, 25, 91 and 105 survive and are listed. The scan shift
-power is run 25's estimate, between two bounds, not a simulation.
+power is an estimate between two bounds, not a simulation.

@@ -3,7 +3,7 @@
   "files": ["rtl/*.v"],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "clk_core", "period_ns": 0.909, "target_ns": 0.909},
     {"port": "clk_ring", "period_ns": 4.0, "target_ns": 4.0}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": true},

@@ -21,6 +21,14 @@ export ADDITIONAL_LIBS = $(ELE_MACRO_LIBS)
 export SDC_FILE      = $(ELE_FLOW)/sdc/ele_func.sdc
 export ELE_SCAN_FREE = 1
 
+# Speed grade: the clk_core period, set once in design.json (scripts/grade.py).
+# Synthesis maps for it; the constraints read it themselves.
+ELE_GRADE_PS := $(shell python3 $(ELE_ROOT)/scripts/grade.py)
+ifeq ($(ELE_GRADE_PS),)
+$(error no clk_core period in $(ELE_ROOT)/design.json)
+endif
+export ABC_CLOCK_PERIOD_IN_PS = $(ELE_GRADE_PS)
+
 # Synthesis
 export VERILOG_FILES    = $(sort $(wildcard $(ELE_ROOT)/rtl/*.v))
 export CORNER           = WC

@@ -21,7 +21,7 @@ SESSION_SECONDS = 900
 # The model and the flat timing come from the same timer, netlist, SPEF and
 # constraints. Inputs and clock pins agree to a fraction of a picosecond, and
 # outputs wherever the model's load table, which follows the driving cell
-# alone, holds for the block's own wire. 5 ps is 0.5% of the clk_core period
+# alone, holds for the block's own wire. 5 ps is 0.55% of the clk_core period
 # and a sixth of its setup uncertainty, and it still shows the 25 ps of a
 # clock port's driving cell or a model taken at the wrong corner.
 MODEL_TOLERANCE_PS = 5.0

@@ -10,6 +10,9 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import grade  # noqa: E402
+
 REPO = Path(__file__).resolve().parents[1]
 TESTBENCH_DIR = REPO / "scripts" / "reset_xsim"
 TESTBENCH = TESTBENCH_DIR / "reset_xsim_tb.v"
@@ -113,10 +116,17 @@ def read_interface():
         match = re.search(r"([\d.]+)\s*(GHz|MHz)", function)
         if name.startswith("clk_") and match:
             frequency[name] = float(match.group(1)) * (1000.0 if match.group(2) == "GHz" else 1.0)
-    for clock in ("clk_core", "clk_ring"):
-        if clock not in frequency:
-            raise CheckError(f"no frequency for {clock} in the port table")
-    period_ps = {clock: round(1.0e6 / megahertz) for clock, megahertz in frequency.items()}
+    if "clk_ring" not in frequency:
+        raise CheckError("no frequency for clk_ring in the port table")
+    period_ps = {"clk_ring": round(1.0e6 / frequency["clk_ring"])}
+    # clk_core runs at the speed grade's period, set in design.json
+    try:
+        core_ps = grade.clk_core_period_ps()
+    except (OSError, KeyError, ValueError) as error:
+        raise CheckError(f"speed grade: {error}")
+    if core_ps != int(core_ps):
+        raise CheckError(f"clk_core period {core_ps} ps is not a whole picosecond")
+    period_ps["clk_core"] = int(core_ps)
 
     # reset lengths
     header, rows = first_table(found["Resets"], "section Resets")

@@ -73,7 +73,8 @@ global_connect
 # The clocks are declared once so that the clock nets get their estimate
 # before the SDC reads the arrivals.
 sta::clear_sta
-create_clock -name clk_core -period 1000 [get_ports clk_core]
+source $::env(ELE_FLOW)/sdc/ele_grade.tcl
+create_clock -name clk_core -period $::ele_clk_core_period [get_ports clk_core]
 create_clock -name clk_ring -period 4000 [get_ports clk_ring]
 estimate_parasitics -placement
 set ::clock_tree_built 1

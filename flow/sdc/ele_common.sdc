@@ -61,22 +61,29 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
 # Register bridge, clk_ring and clk_core
+# Every bound below is one clk_core period of the speed grade (design.json).
+source flow/sdc/ele_grade.tcl
+
 # The request, acknowledge and ring reset levels cross into two-flop
 # synchronisers, and each crossing gets one clk_core period and no hold check.
 set bridge_synchronisers [get_pins -hier *u_bridge*sync_q1*/D]
-set_max_delay -ignore_clock_latency 1000 -from [all_registers] -to $bridge_synchronisers
+set_max_delay -ignore_clock_latency $::ele_clk_core_period -from [all_registers] -to $bridge_synchronisers
 set_false_path -hold -from [all_registers] -to $bridge_synchronisers
 
 # The address and write data are held stable from before the request rises
-# until after the acknowledge has fallen, so the same bound applies.
+# until after the acknowledge has fallen, so the same bound applies. It ends
+# on every endpoint that clk_core captures, clock gate enables and SRAM pins
+# included: the address decodes into the configuration registers' clock gate
+# enables too, and a bound that ended on the registers alone left those
+# paths timed as an ordinary clk_ring to clk_core path, whose window follows
+# the two periods (at 909 and 4000 ps they share none).
 set ring_held [get_cells -hier {*u_bridge*held_write* *u_bridge*held_address*}]
-set core_registers [all_registers -clock clk_core]
-set_max_delay -ignore_clock_latency 1000 -from $ring_held -to $core_registers
-set_false_path -hold -from $ring_held -to $core_registers
+set_max_delay -ignore_clock_latency $::ele_clk_core_period -from $ring_held -to [get_clocks clk_core]
+set_false_path -hold -from $ring_held -to [get_clocks clk_core]
 
 # The read data and status are held stable from before the acknowledge rises
-# until the next request, so the same bound applies.
+# until the next request, so the same bound applies, again to every endpoint
+# of the capturing clock.
 set core_held [get_cells -hier {*u_bridge*held_read_data* *u_bridge*held_status*}]
-set ring_registers [all_registers -clock clk_ring]
-set_max_delay -ignore_clock_latency 1000 -from $core_held -to $ring_registers
-set_false_path -hold -from $core_held -to $ring_registers
+set_max_delay -ignore_clock_latency $::ele_clk_core_period -from $core_held -to [get_clocks clk_ring]
+set_false_path -hold -from $core_held -to [get_clocks clk_ring]

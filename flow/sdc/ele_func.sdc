@@ -1,7 +1,8 @@
 # Wismar-ELE, functional mode (ps, fF)
 
-# clk_core
-create_clock -name clk_core -period 1000 [get_ports clk_core]
+# clk_core, at the speed grade's period (design.json)
+source flow/sdc/ele_grade.tcl
+create_clock -name clk_core -period $::ele_clk_core_period [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
@@ -33,7 +34,7 @@ source flow/sdc/ele_common.sdc
 # shift they reach the flops through test_mode as ordinary data instead.
 set reset_inputs [get_ports {rst_core_n rst_ring_n}]
 set synchronisers [get_pins -hier *sync_q1*/D]
-set_max_delay -ignore_clock_latency 1000 -from $reset_inputs -to $synchronisers
+set_max_delay -ignore_clock_latency $::ele_clk_core_period -from $reset_inputs -to $synchronisers
 set_false_path -hold -from $reset_inputs -to $synchronisers
 
 # Port budgets
@@ -53,9 +54,10 @@ port_budget $core 500 [get_ports score_ready] [get_ports {score_valid score_data
 # register ring, north edge
 port_budget $ring 1600 [get_ports {ring_in_valid ring_in_data[*]}] [get_ports {ring_out_valid ring_out_data[*]}]
 
-# scan ports, half of their clock
+# scan ports, half of their clock (rounded up to the picosecond)
 # scan_en and test_mode reach the clk_ring flops too, but take clk_core
 # alone, because a second clock would pair a ring launch with a core capture.
-port_budget $core 500 [get_ports {scan_en test_mode}] {}
-port_budget $core 500 $core_scan_in $core_scan_out
+set core_half [expr {int(ceil($::ele_clk_core_period / 2.0))}]
+port_budget $core $core_half [get_ports {scan_en test_mode}] {}
+port_budget $core $core_half $core_scan_in $core_scan_out
 port_budget $ring 2000 [get_ports scan_in[15]] [get_ports scan_out[15]]

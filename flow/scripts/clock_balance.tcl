@@ -443,6 +443,7 @@ proc ele_balance {port_name clock target rounds} {
         set need [dict create "" 0.0]
         set inserted {}
         set swapped [dict create]
+        set stale 0
         foreach inst $order {
             # a cell with no register below it gets no delay
             if {[dict get $latest $inst] < -1e8} { continue }
@@ -458,6 +459,7 @@ proc ele_balance {port_name clock target rounds} {
                     set before [ele_cell_delay $inst]
                     if {[ele_swap_vt $inst R L] || [ele_swap_vt $inst L SL]} {
                         dict set swapped $inst [list faster $before]
+                        set stale 1
                     }
                 }
                 continue
@@ -468,6 +470,12 @@ proc ele_balance {port_name clock target rounds} {
                 # the finest cell rounds to the nearest, the others stay below
                 set enough [expr {$cell eq $finest ? 0.6 * $delay : $delay + 2}]
                 while {$extra >= $enough} {
+                    # insert_buffer stops on parasitics left stale by a swap
+                    # earlier in the round (EST-0104)
+                    if {$stale} {
+                        estimate_parasitics -placement
+                        set stale 0
+                    }
                     lassign [$inst getLocation] x y
                     # insert_buffer appends a number to both names
                     set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell \
@@ -485,6 +493,7 @@ proc ele_balance {port_name clock target rounds} {
                 set before [ele_cell_delay $inst]
                 if {[ele_swap_vt $inst SL L] || [ele_swap_vt $inst L R]} {
                     dict set swapped $inst [list slower $before]
+                    set stale 1
                 }
             }
         }

@@ -16,6 +16,15 @@ from finish_lef import LANDING_X, LANDING_Y, PAD_LENGTH  # noqa: E402
 
 CORNERS = ("SS", "FF")
 MODES = ("func", "shift")
+
+# Hand-off SDCs by name, with their mode and the clk_core period in ps that
+# the flow SDC is read at. The grade's period (None) comes from design.json,
+# and the 1.0 GHz grade's functional mode is read at 1000 ps from the same
+# database.
+PERIOD_PS = 1000
+SDCS = {mode: (mode, None) for mode in MODES}
+SDCS[f"func_{PERIOD_PS}ps"] = ("func", PERIOD_PS)
+
 SESSION_SECONDS = 900
 
 # The model and the flat timing come from the same timer, netlist, SPEF and
@@ -93,13 +102,15 @@ def run_sessions(work, views, results, threads):
                   "VIEWS_SPEF": str(views / f"ele_{corner}.spef")}
         jobs[f"flat_{corner}"] = ("sta", "flat_ports.tcl", dict(
             common, VIEWS_SDC=str(views / "work" / f"ele_func_{corner}_model.sdc")))
-        for mode in MODES:
+        # A hand-off SDC stands alone, so only the flow's reading gets the period.
+        for view, (mode, period) in SDCS.items():
             for source, sdc in (("flow", f"flow/sdc/ele_{mode}.sdc"),
-                                ("handoff", str(views / f"ele_{mode}_{corner}.sdc"))):
-                name = f"sdc_{source}_{mode}_{corner}"
+                                ("handoff", str(views / f"ele_{view}_{corner}.sdc"))):
+                name = f"sdc_{source}_{view}_{corner}"
                 jobs[name] = ("sta", "sdc_slack.tcl", dict(
                     common, VIEWS_SDC=sdc, VIEWS_ENDPOINTS=str(work / f"{name}.endpoints"),
-                    ELE_PORT_REFERENCE=str(reference)))
+                    ELE_PORT_REFERENCE=str(reference),
+                    ELE_CLK_CORE_PERIOD_PS=str(period) if source == "flow" and period else ""))
     # The flat sessions take longest, so they start first.
     order = sorted(jobs, key=lambda name: not name.startswith("flat"))
     results = {}
@@ -248,7 +259,7 @@ def model_pins(library):
 
 def check_files(report, views, results_dir):
     expected = ["ele.gds", "ele.lef", "ele.v", "ele_lvs.v", "ele_SS.spef", "ele_FF.spef",
-                "ele_SS.lib", "ele_FF.lib"] + [f"ele_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
+                "ele_SS.lib", "ele_FF.lib"] + [f"ele_{view}_{corner}.sdc" for view in SDCS for corner in CORNERS]
     for name in expected:
         path = views / name
         size = path.stat().st_size if path.exists() else 0
@@ -426,6 +437,17 @@ def worst_slacks(lines, name):
     return slacks
 
 
+def clock_periods(lines, name):
+    periods = {}
+    for line in lines:
+        found = re.match(r"^clock (\S+) (\S+)$", line)
+        if found:
+            periods[found.group(1)] = float(found.group(2))
+    if not periods:
+        raise CheckError(f"{name}: no clock lines")
+    return periods
+
+
 def endpoints(path):
     names = set()
     for line in path.read_text().splitlines():
@@ -436,22 +458,31 @@ def endpoints(path):
     return names
 
 
-def check_sdc(report, results, work, views, mode, corner):
-    text = (views / f"ele_{mode}_{corner}.sdc").read_text()
+def check_sdc(report, results, work, views, view, corner):
+    text = (views / f"ele_{view}_{corner}.sdc").read_text()
     code = [line for line in text.splitlines() if line.strip() and not line.lstrip().startswith("#")]
-    left = [line for line in code if re.search(r"\bsource\b|::env|-reference_pin|at_mean_arrival|port_reference|port_budget", line)]
-    report.item(f"sdc {mode} {corner} text", not left,
+    left = [line for line in code if re.search(r"\bsource\b|::env|-reference_pin|at_mean_arrival|port_reference|port_budget"
+                                               r"|ele_clk_core_period", line)]
+    report.item(f"sdc {view} {corner} text", not left,
                 f"{len(code)} commands, stands alone" if not left else f"still flow-bound: {left[0]}")
-    flow = worst_slacks(lines_of(results, f"sdc_flow_{mode}_{corner}"), "flow")
-    handoff = worst_slacks(lines_of(results, f"sdc_handoff_{mode}_{corner}"), "hand-off")
+    flow_lines = lines_of(results, f"sdc_flow_{view}_{corner}")
+    handoff_lines = lines_of(results, f"sdc_handoff_{view}_{corner}")
+    flow_clocks = clock_periods(flow_lines, "flow")
+    handoff_clocks = clock_periods(handoff_lines, "hand-off")
+    report.item(f"sdc {view} {corner} clocks", handoff_clocks == flow_clocks,
+                ", ".join(f"{clock} {period:g} ps" for clock, period in sorted(flow_clocks.items()))
+                + (" in both" if handoff_clocks == flow_clocks else " in the flow, hand-off "
+                   + ", ".join(f"{clock} {period:g} ps" for clock, period in sorted(handoff_clocks.items()))))
+    flow = worst_slacks(flow_lines, "flow")
+    handoff = worst_slacks(handoff_lines, "hand-off")
     for check in ("setup", "hold"):
         difference = handoff[check] - flow[check]
-        report.item(f"sdc {mode} {corner} {check}", abs(difference) <= SDC_TOLERANCE_PS,
+        report.item(f"sdc {view} {corner} {check}", abs(difference) <= SDC_TOLERANCE_PS,
                     f"flow {flow[check]:.3f} ps, hand-off {handoff[check]:.3f} ps")
-    flow_free = endpoints(work / f"sdc_flow_{mode}_{corner}.endpoints")
-    handoff_free = endpoints(work / f"sdc_handoff_{mode}_{corner}.endpoints")
+    flow_free = endpoints(work / f"sdc_flow_{view}_{corner}.endpoints")
+    handoff_free = endpoints(work / f"sdc_handoff_{view}_{corner}.endpoints")
     new = sorted(handoff_free - flow_free)
-    report.item(f"sdc {mode} {corner} unconstrained", not new,
+    report.item(f"sdc {view} {corner} unconstrained", not new,
                 f"flow {len(flow_free)}, hand-off {len(handoff_free)} unconstrained endpoints"
                 + (f", new: {' '.join(new[:6])}" if new else ", none that the flow constrains"))
 
@@ -692,9 +723,9 @@ def main():
         report.item("netlists", False, str(error))
     report.guarded("spef", check_spef, views)
     if results:
-        for mode in MODES:
+        for view in SDCS:
             for corner in CORNERS:
-                report.guarded(f"sdc {mode} {corner}", check_sdc, results, work, views, mode, corner)
+                report.guarded(f"sdc {view} {corner}", check_sdc, results, work, views, view, corner)
         for corner in CORNERS:
             if lef_pins is None or netlist_ports is None:
                 report.item(f"model {corner}", False, "no LEF or netlist pins to compare with")

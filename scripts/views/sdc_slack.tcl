@@ -32,6 +32,9 @@ if {[string match flow/sdc/* $sdc]} {
     read_sdc [file normalize $sdc]
 }
 
+foreach clock [all_clocks] {
+    puts "clock [get_property $clock name] [get_property $clock period]"
+}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 check_setup -verbose -unconstrained_endpoints > $endpoints

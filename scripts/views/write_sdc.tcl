@@ -29,6 +29,14 @@ if {![file readable $mode_sdc]} {
     exit 1
 }
 
+# At a clk_core period other than the grade's (ELE_CLK_CORE_PERIOD_PS), the
+# file name carries the period.
+set reading [expr {[info exists ::env(ELE_CLK_CORE_PERIOD_PS)] && $::env(ELE_CLK_CORE_PERIOD_PS) ne ""}]
+set name ele_${mode}_$corner
+if {$reading} {
+    set name ele_${mode}_$::env(ELE_CLK_CORE_PERIOD_PS)ps_$corner
+}
+
 proc fail {message} {
     puts "ERROR $message"
     exit 1
@@ -144,6 +152,12 @@ proc convert_command {command} {
         keep_comments
         return
     }
+
+    # The clk_core period, written as its number wherever it is used
+    if {$verb eq "source" && [lindex $words end] eq "flow/sdc/ele_grade.tcl"} {
+        uplevel #0 $command
+        return
+    }
     if {$verb eq "source"} {
         fail "cannot inline '$command'"
     }
@@ -229,8 +243,12 @@ proc convert_command {command} {
         return
     }
 
+    if {[info exists ::ele_clk_core_period]} {
+        set command [string map [list {$::ele_clk_core_period} [format %.10g $::ele_clk_core_period]] $command]
+    }
     if {[string match {*::env*} $command] || [string match {*port_budget*} $command]
-        || [string match {*at_mean_arrival*} $command] || [string match {*port_reference*} $command]} {
+        || [string match {*at_mean_arrival*} $command] || [string match {*port_reference*} $command]
+        || [string match {*ele_clk_core_period*} $command]} {
         fail "cannot resolve '$command'"
     }
 
@@ -261,7 +279,15 @@ proc arrival {pin kind} {
 }
 
 set title [dict get {func "functional mode" shift "scan shift mode"} $mode]
-set lines [list "# Wismar-ELE, $title at $corner (ps, fF), port budgets resolved on the final database"]
+set period [format %.10g [get_property [get_clocks clk_core] period]]
+set lines [list "# Wismar-ELE, $title at $period ps, $corner corner (ps, fF), port budgets resolved on the final database"]
+if {$reading} {
+    set kept $::env(ELE_CLK_CORE_PERIOD_PS)
+    unset ::env(ELE_CLK_CORE_PERIOD_PS)
+    set grade [format %.10g [ele_grade_period]]
+    set ::env(ELE_CLK_CORE_PERIOD_PS) $kept
+    lappend lines "# clk_core at $period ps instead of the speed grade's $grade ps, here and in every bound of one clk_core period below"
+}
 foreach item $items {
     switch [lindex $item 0] {
         text {
@@ -291,7 +317,7 @@ foreach item $items {
 
 # Nothing of the flow may remain
 foreach line $lines {
-    foreach word {source ::env -reference_pin at_mean_arrival port_reference port_budget proc} {
+    foreach word {source ::env -reference_pin at_mean_arrival port_reference port_budget proc ele_clk_core_period} {
         if {[string first $word $line] >= 0 && ![string match "#*" $line]} {
             fail "'$word' left in the hand-off SDC: $line"
         }
@@ -310,12 +336,12 @@ proc tidy {lines} {
     return [string trimright [join $kept "\n"]]
 }
 
-set handoff [open $out/ele_${mode}_$corner.sdc w]
+set handoff [open $out/$name.sdc w]
 puts $handoff [tidy $lines]
 close $handoff
 
-# The timing model's copy, without the driving cell
-if {$mode eq "func"} {
+# The timing model's copy, without the driving cell, at the grade alone
+if {$mode eq "func" && !$reading} {
     set model [open $out/work/ele_func_${corner}_model.sdc w]
     puts $model [tidy [lsearch -all -inline -not -glob $lines set_driving_cell*]]
     close $model

@@ -114,6 +114,17 @@ proc ele_leads_to_scan_out {iterm chain} {
     return 0
 }
 
+# The input of the buffer that drives scan_out alone, at its pin
+proc ele_scan_out_buffer {block chain} {
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set driver [ele_driver $net]
+    if {$driver eq "" || [llength [$net getITerms]] != 1
+        || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        error "scan chain $chain: scan_out\[$chain\] has no port buffer of its own"
+    }
+    return [[$driver getInst] findITerm A]
+}
+
 proc ele_reorder_chain {block chain} {
     lassign [ele_chain_flops $block $chain] in_net flops link_buffers
     set last_net [[[lindex $flops end] findITerm QN] getNet]
@@ -123,7 +134,12 @@ proc ele_reorder_chain {block chain} {
             set out_buffer $iterm
         }
     }
-    if {$out_buffer eq ""} { error "scan chain $chain: no buffer path from its last flop to scan_out\[$chain\] alone" }
+    # Placement repair can buffer the last flop's output as one tree with its
+    # functional loads; the port buffer alone then leaves that tree.
+    if {$out_buffer eq ""} {
+        set out_buffer [ele_scan_out_buffer $block $chain]
+        puts "Scan chain $chain: its last flop reaches scan_out\[$chain\] through shared buffers; the port buffer leaves them"
+    }
 
     # leaves in the order of the loop, flops of a leaf together
     set leaves {}

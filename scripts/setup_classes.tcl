@@ -1,4 +1,5 @@
-# Setup misses at one corner in functional mode, by class, flat timing
+# Setup misses at one corner, by class, flat timing (functional mode unless
+# CLASSES_MODE=shift)
 #
 # Reads one database (placed, after the tree, or routed with a SPEF) at the
 # speed grade's period and lists every endpoint whose setup slack is below
@@ -64,17 +65,23 @@ if {$clock_port eq "NULL"} {
     fail "no clk_core port"
 }
 set ::clock_tree_built [expr {[llength [[$clock_port getNet] getITerms]] < 100}]
+set mode [expr {[info exists ::env(CLASSES_MODE)] ? $::env(CLASSES_MODE) : "func"}]
+if {$mode ni {func shift}} {
+    fail "CLASSES_MODE $mode is not func or shift"
+}
 unset -nocomplain ::env(ELE_SCAN_FREE)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-read_sdc flow/sdc/ele_func.sdc
+read_sdc flow/sdc/ele_$mode.sdc
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 # Functional mode holds scan_en low, so no SI pin ever captures; sign-off
 # times those paths in shift mode.
-set scan_inputs [lmap pin [all_registers -data_pins] {expr {[get_property $pin lib_pin_name] eq "SI" ? $pin : [continue]}}]
-if {[llength $scan_inputs]} {
-    set_false_path -to $scan_inputs
+if {$mode eq "func"} {
+    set scan_inputs [lmap pin [all_registers -data_pins] {expr {[get_property $pin lib_pin_name] eq "SI" ? $pin : [continue]}}]
+    if {[llength $scan_inputs]} {
+        set_false_path -to $scan_inputs
+    }
 }
 
 if {$spef ne ""} {
@@ -88,7 +95,7 @@ if {$spef ne ""} {
     set parasitics "estimate_parasitics -placement"
 }
 puts "database $::env(CLASSES_DB)"
-puts "corner $corner ($corner_tag), clock tree [expr {$::clock_tree_built ? "built, propagated" : "not built, ideal"}], $parasitics"
+puts "mode $mode, corner $corner ($corner_tag), clock tree [expr {$::clock_tree_built ? "built, propagated" : "not built, ideal"}], $parasitics"
 puts "clk_core period [get_property [get_clocks clk_core] period] ps, classes below $slack_max ps"
 
 # The unit of an instance: its first level, the lanes as one

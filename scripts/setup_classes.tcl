@@ -1,8 +1,8 @@
 # Setup misses at one corner, by class, flat timing (functional mode unless
 # CLASSES_MODE=shift)
 #
-# Reads one database (placed, after the tree, or routed with a SPEF) at the
-# speed grade's period and lists every endpoint whose setup slack is below
+# Reads one database (placed, after the tree, or routed with sign-off's
+# parasitics) at the speed grade's period and lists every endpoint whose setup slack is below
 # CLASSES_SLACK_MAX (ps, default 0), grouped by cause:
 #   crossing     launched by one clock and captured by the other
 #   input PORT   launched at an input port (tile_*, load_*, ...)
@@ -11,8 +11,9 @@
 #   macro UNIT   an SRAM pin, by the macro's unit
 #   data UNIT    any other register, by its unit (the lanes as one)
 # Each class gives its endpoint count, worst slack, total negative slack and
-# its worst path; CLASSES_PATHS=1 prints each class's worst path in full. ELE_CLK_CORE_PERIOD_PS times the same database at another
-# period (flow/sdc/ele_grade.tcl).
+# its worst path; CLASSES_PATHS=1 prints each class's worst path in full.
+# ELE_CLK_CORE_PERIOD_PS times the same database at another period
+# (flow/sdc/ele_grade.tcl).
 
 proc fail {message} {
     puts "ERROR $message"
@@ -26,51 +27,77 @@ foreach name {CLASSES_DB CLASSES_CORNER FLOW_HOME} {
 }
 set database [file normalize $::env(CLASSES_DB)]
 set corner $::env(CLASSES_CORNER)
-set spef [expr {[info exists ::env(CLASSES_SPEF)] ? [file normalize $::env(CLASSES_SPEF)] : ""}]
 set slack_max [expr {[info exists ::env(CLASSES_SLACK_MAX)] ? $::env(CLASSES_SLACK_MAX) : 0}]
-if {![dict exists {slow SS fast FF} $corner]} {
+if {$corner ni {slow fast}} {
     fail "CLASSES_CORNER $corner is not slow or fast"
 }
-set corner_tag [dict get {slow SS fast FF} $corner]
+set mode [expr {[info exists ::env(CLASSES_MODE)] ? $::env(CLASSES_MODE) : "func"}]
+if {$mode ni {func shift}} {
+    fail "CLASSES_MODE $mode is not func or shift"
+}
 
 # The SDC sources its shared part by a path relative to the repository root.
 cd [file dirname [file dirname [file normalize [info script]]]]
 
-# Libraries of one corner
+# Both corners, as the flow and the hold step pick the port budget reference
+define_corners slow fast
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set libraries {}
-foreach vt {L R SL} {
-    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-        lappend libraries $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner_tag}_nldm_$date.lib.gz
+foreach {each tag} {slow SS fast FF} {
+    set libraries {}
+    foreach vt {L R SL} {
+        foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+            lappend libraries $lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_$date.lib.gz
+        }
+        lappend libraries $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
     }
-    lappend libraries $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner_tag}_nldm_220123.lib
-}
-lappend libraries $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_64x256.lib
-foreach library $libraries {
-    if {![file readable $library]} {
-        fail "library $library not found"
+    lappend libraries $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_64x256.lib
+    foreach library $libraries {
+        if {![file readable $library]} {
+            fail "library $library not found"
+        }
+        read_liberty -corner $each $library
     }
-    read_liberty $library
 }
 if {![file readable $database]} {
     fail "database $database not found"
 }
 read_db $database
 set block [ord::get_db_block]
-
-# Constraints: functional mode as sign-off reads it, scan_en and test_mode
-# held low. Before the tree the clocks are ideal.
 set clock_port [$block findBTerm clk_core]
 if {$clock_port eq "NULL"} {
     fail "no clk_core port"
 }
 set ::clock_tree_built [expr {[llength [[$clock_port getNet] getITerms]] < 100}]
-set mode [expr {[info exists ::env(CLASSES_MODE)] ? $::env(CLASSES_MODE) : "func"}]
-if {$mode ni {func shift}} {
-    fail "CLASSES_MODE $mode is not func or shift"
-}
-unset -nocomplain ::env(ELE_SCAN_FREE)
+
+# Parasitics ahead of the constraints, since the port budgets take the
+# registers' mean arrival when the SDC is read: sign-off's SS.spef and
+# FF.spef from CLASSES_SPEF_DIR, or the flow's placement estimate with the
+# clock wires on M5
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+if {[info exists ::env(CLASSES_SPEF_DIR)] && $::env(CLASSES_SPEF_DIR) ne ""} {
+    foreach {each tag} {slow SS fast FF} {
+        set spef [file normalize $::env(CLASSES_SPEF_DIR)/$tag.spef]
+        if {![file readable $spef]} {
+            fail "SPEF $spef not found"
+        }
+        read_spef -corner $each $spef
+    }
+    set parasitics "SPEF from $::env(CLASSES_SPEF_DIR)"
+} else {
+    source flow/sdc/ele_grade.tcl
+    set_wire_rc -clock -layer M5
+    create_clock -name clk_core -period $::ele_clk_core_period [get_ports clk_core]
+    create_clock -name clk_ring -period 4000 [get_ports clk_ring]
+    if {$::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+    estimate_parasitics -placement
+    set parasitics "estimate_parasitics -placement, clock wires on M5"
+}
+
+# Constraints as sign-off reads them (scan_en and test_mode held by case
+# analysis), with the reference from ELE_PORT_REFERENCE where it is set
+unset -nocomplain ::env(ELE_SCAN_FREE)
 read_sdc flow/sdc/ele_$mode.sdc
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -83,19 +110,8 @@ if {$mode eq "func"} {
         set_false_path -to $scan_inputs
     }
 }
-
-if {$spef ne ""} {
-    if {![file readable $spef]} {
-        fail "SPEF $spef not found"
-    }
-    read_spef $spef
-    set parasitics "SPEF $::env(CLASSES_SPEF)"
-} else {
-    estimate_parasitics -placement
-    set parasitics "estimate_parasitics -placement"
-}
 puts "database $::env(CLASSES_DB)"
-puts "mode $mode, corner $corner ($corner_tag), clock tree [expr {$::clock_tree_built ? "built, propagated" : "not built, ideal"}], $parasitics"
+puts "mode $mode, corner $corner, clock tree [expr {$::clock_tree_built ? "built, propagated" : "not built, ideal"}], $parasitics"
 puts "clk_core period [get_property [get_clocks clk_core] period] ps, classes below $slack_max ps"
 
 # The unit of an instance: its first level, the lanes as one
@@ -107,7 +123,7 @@ proc unit_of {name} {
 }
 
 set classes {}
-set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+set paths [find_timing_paths -path_delay max -corner $corner -group_path_count 1000000 -endpoint_path_count 1 \
                -slack_max [expr {$slack_max - 1e-6}]]
 foreach path $paths {
     set slack [get_property $path slack]
@@ -174,7 +190,7 @@ puts [format "%-34s %9d %10s %11.1f" all $count_all $worst_all $total_all]
 if {[info exists ::env(CLASSES_PATHS)] && $::env(CLASSES_PATHS)} {
     foreach row $rows {
         puts "\nworst path of class [lindex $row 0]"
-        report_checks -path_delay max -to [lindex $row 5] -format full_clock_expanded \
+        report_checks -path_delay max -corner $corner -to [lindex $row 5] -format full_clock_expanded \
             -fields {slew cap fanout} -digits 1
     }
 }

@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by three independent readings of
 the requirements and the plan: ordinary operation (O), limits, errors and
 mode changes (L), and budgets (B). A second reading of the plan added the
-cases S1 to S3, and the SRAM clock gating of release 1.3 the cases P1 to
-P4. Each row gives the failing case, its severity, the fix and
+cases S1 to S3, the SRAM clock gating of release 1.3 the cases P1 to
+P5, and the 1.1 GHz grade the case P6. Each row gives the failing case, its severity, the fix and
 the test or run that covers it. A covering entry names a bench run
 (``+test=NAME``) or a run record in ``runs/``; an entry marked *open* is not
 covered yet.
@@ -256,3 +256,18 @@ covered yet.
        renewed after a clock buffer's master changed.
      - run 26 (``release_run_26.rst``): eight leaves, hold at FF +8.2 ps
        and insertion delay 342.7 ps at sign-off, setup at SS +51.4 ps
+   * - P6
+     - The bound on the register bridge's held address and write data ended
+       on ``all_registers -clock clk_core``, which holds no clock gate. The
+       address also decodes into the twelve configuration registers' clock
+       gate enables, so those paths were timed as ordinary ``clk_ring`` to
+       ``clk_core`` paths, hold check included. At 1000 and 4000 ps the
+       window happened to equal the bound. At 909 ps the clocks share no
+       period and the 13 enables failed setup by up to 461 ps.
+     - serious
+     - Both held-register bounds end on every endpoint of the capturing
+       clock (``-to [get_clocks ...]``), gate enables and SRAM pins
+       included, with the hold check cut under the same proof of
+       stability. No other crossing ends on a gate or macro pin.
+     - ``runs/grade_trial.rst``: run 26's database at 909 ps, the crossing
+       class gone with the fix (13 endpoints, -461.3 ps before)

@@ -202,7 +202,9 @@ Gate-level netlist    ``ele.v``                          ``write_verilog``, taps
 LVS netlist           ``ele_lvs.v``                      ``write_verilog -include_pwr_gnd``, every cell
 Parasitics            ``ele_SS.spef``, ``ele_FF.spef``   OpenRCX with the platform's rule set
 Constraints           ``ele_func_SS.sdc``,               the flow SDC of each mode, resolved at each
-                      ``ele_func_FF.sdc``,               corner
+                      ``ele_func_FF.sdc``,               corner, functional mode also at 1000 ps
+                      ``ele_func_1000ps_SS.sdc``,
+                      ``ele_func_1000ps_FF.sdc``,
                       ``ele_shift_SS.sdc``,
                       ``ele_shift_FF.sdc``
 Timing models         ``ele_SS.lib``, ``ele_FF.lib``     OpenSTA ``write_timing_model``, functional mode
@@ -249,8 +251,13 @@ Constraints
 
 Each hand-off SDC stands alone. It holds the clocks, uncertainties, derates,
 case analysis, drive and load, every exception with its reason, and the
-port budgets as numbers. ``ele_func_*.sdc`` is sign-off's functional mode,
-with ``scan_en`` held low. The flow's own ``ELE_SCAN_FREE`` switch plays no
+port budgets as numbers. ``ele_func_SS.sdc`` and ``ele_func_FF.sdc`` are
+sign-off's functional mode at the speed grade's ``clk_core`` period, with
+``scan_en`` held low. ``ele_func_1000ps_*.sdc`` are the same constraints with
+``clk_core`` at 1000 ps, for the 1.0 GHz grade of the same layout, and every
+bound of one ``clk_core`` period follows the period in both. The views of
+release 1.3 (run 26) were written before the grades and carry the 1000 ps
+files only. The flow's own ``ELE_SCAN_FREE`` switch plays no
 part in it.
 
 The flow counts each port budget from the clock's arrival at a reference

@@ -15,7 +15,7 @@ Ports
 ============== ===== ====== ========= ==========================================
 Port           Dir   Width  Clock     Function
 ============== ===== ====== ========= ==========================================
-clk_core       in    1                core clock, 1.0 GHz
+clk_core       in    1                core clock, 1.1 GHz or 1.0 GHz grade
 rst_core_n     in    1                core reset, active low, asynchronous input
 clk_ring       in    1                ring clock, 250 MHz, asynchronous to clk_core
 rst_ring_n     in    1                ring reset, active low, asynchronous input

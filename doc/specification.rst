@@ -6,8 +6,8 @@ particle and every map segment it moves the segment into the camera frame,
 projects evenly spaced samples of it into the image, reads the edge distance
 tile at each sample, and adds a clipped squared distance and an orientation
 penalty to the particle's score. It is one flat hard macro on ASAP7 with six
-SRAM macros, closed at 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV and held at
-FF. What is seen at the ports and registers is given in
+SRAM macros, to be closed at 1.1 GHz (and read at 1.0 GHz) at SS, 0.63 V,
+100 C with 5% OCV and held at FF. What is seen at the ports and registers is given in
 *Wismar-ELE interface*.
 
 Data flow
@@ -255,7 +255,21 @@ and status held stable in registers while the levels are up. The core half
 also sees the ring's reset through a synchroniser, and is cleared only while
 both domains are in reset. The constraints bound every crossing path with
 ``set_max_delay -ignore_clock_latency`` of one ``clk_core`` period and cut its
-hold check, because the synchronisers make hold meaningless there.
+hold check, because the synchronisers make hold meaningless there. The bound
+from the held registers ends on every endpoint of the capturing clock, clock
+gate enables and SRAM pins included. The held address also decodes into the
+configuration registers' clock gate enables, and a bound that ended on the
+registers alone left those paths timed as ordinary paths between the two
+clocks, whose window follows the two periods (at 1000 and 4000 ps it happened
+to equal one ``clk_core`` period, at 909 and 4000 ps there is none).
+
+The block comes in two speed grades from one layout. It is signed off at the
+1.1 GHz grade, a ``clk_core`` period of 909 ps, and the same database is also
+timed at 1000 ps for the 1.0 GHz grade. The period is set once, as
+``clk_core``'s ``period_ns`` and ``target_ns`` in ``design.json``. Synthesis,
+the flow, both constraint files and every timing session outside the flow
+read it from there, and every bound of one ``clk_core`` period follows it.
+The port budgets are times on the SoC's wires and stay as they are.
 
 Each reset input passes through a two-flop synchroniser and then acts as a
 synchronous reset of its domain. Scan flops have no asynchronous reset, and a
@@ -338,8 +352,9 @@ does not fall while under 8 ps, and no more endpoints end up under 8 ps.
 Stage budget
 ------------
 
-A stage has 1,000 ps at SS. About 225 ps of that is fixed: clock to output
-of an ``SDFHx1`` scan flop (87 ps), its setup (28 ps), 30 ps of setup
+A stage had 1,000 ps at SS when the pipeline was planned, at 1.0 GHz.
+About 225 ps of that is fixed: clock to output of an ``SDFHx1`` scan flop
+(87 ps), its setup (28 ps), 30 ps of setup
 uncertainty, about 40 ps of the 5% derate, 15 ps of clock variation that the
 tree does not share and 25 ps of skew. Placement adds 100 ps or more of wire
 on a multiplier. That leaves a logic budget of 600 ps per stage at synthesis,
@@ -349,6 +364,12 @@ into a registered sum and carry pair, then the final add), a sum of three
 products a third, and the seed lookup and its normalisation a stage each. The
 lane has 22 stages from its input register to the bank request, and scoring
 takes five more before the accumulator.
+
+At the 1.1 GHz grade a stage has 909 ps, and the logic budget falls to about
+510 ps. The stages stay as planned. The flow's own repair at 909 ps closes
+every register-to-register stage after the clock tree stage, and the paths
+that are still short are the tile inputs, whose 650 ps outside budget leaves
+259 ps inside (``runs/grade_trial.rst``).
 
 Floorplan
 ---------
@@ -398,18 +419,21 @@ clock arrival at the registers.
 ====== ========= ======== =========== ================================
 Mode   Clock     Period   Uncertainty Port delays, in and out
 ====== ========= ======== =========== ================================
-func   clk_core  1000 ps  30 / 8 ps   tile 650, load 450, score 500 ps
+func   clk_core  909 ps   30 / 8 ps   tile 650, load 450, score 500 ps
 func   clk_ring  4000 ps  120 / 8 ps  ring 1600 ps
 shift  both      10000 ps as in func  every port 3000 ps
 ====== ========= ======== =========== ================================
 
-Other ports get half of their clock's period in ``func``. ``scan_en`` and
+The 1.0 GHz grade is read with ``clk_core`` at 1000 ps and everything else
+unchanged. Other ports get half of their clock's period in ``func``, rounded
+up to the picosecond. ``scan_en`` and
 ``test_mode`` are constrained on ``clk_core`` alone, so that a ``clk_ring``
 launch is never paired with a ``clk_core`` capture. In ``func`` both are held
 at 0 by case analysis, and in ``shift`` both at 1. The flow reads the ``func``
 file with ``scan_en`` left free, so that hold repair also sees the shift
 paths, and with its setup cut, because ``scan_en`` never changes between
-1 GHz edges and the ``shift`` file times it at 100 MHz. Paths that only the
+``clk_core`` edges in functional operation and the ``shift`` file times it at
+100 MHz. Paths that only the
 test modes open, such as a reset port into its synchroniser under
 ``test_mode``, get a hold repair of their own with the ``shift`` file after
 the clock tree stage. Every input is driven
@@ -448,8 +472,8 @@ Power
 -----
 
 Sign-off measures the block's power on the testbench's workload run (two
-frames back to back in ``func`` at TT, with ``clk_core`` at 1 GHz and
-``clk_ring`` at 250 MHz), and counts each SRAM at 3 mW on top of its Liberty
+frames back to back in ``func`` at TT, with ``clk_core`` at the grade's
+period and ``clk_ring`` at 250 MHz), and counts each SRAM at 3 mW on top of its Liberty
 power. Scan shift is not simulated, so ``make shift-power`` estimates it with
 OpenSTA at 100 MHz on both clocks, with every clock gate open and random
 shift data. The table gives release 1.3 (run 26):

@@ -295,6 +295,39 @@ clock tree. Overflow, DRC and routed figures follow from global routing on.
      - 85,355
      - 11,823
      - ``release_run_26.rst``
+   * - 27
+     - c965b3c, period 909
+     - tree stage at 909 ps, release 1.3 constraints (crossing bound on registers only)
+     - -258.3 (13 gate enables); tile inputs -40.6
+     - -5,287
+     - 
+     - n/a
+     - 
+     - 
+     - 
+     - ``grade_trial.rst``
+   * - 28
+     - 6a73741, tree fixes of 7dce8a7 and 5b59297
+     - tree stage at 909 ps, crossing bound on every clk_core endpoint
+     - -46.0 (tile inputs only)
+     - -2,806
+     - 
+     - n/a
+     - 
+     - 
+     - 
+     - ``grade_trial.rst``
+   * - 29
+     - as run 28, tile input leaves moved up (not kept)
+     - tree stage at 909 ps from run 28's placement
+     - -57.4 (tile inputs only)
+     - -4,071
+     - +19.1 to +38.0 on the tile inputs (FF, estimate)
+     - n/a
+     - 
+     - 
+     - 
+     - ``grade_trial.rst``
 
 Figures marked * count every cell on a row, taps included, as the early
 sign-off run or the detailed placer reported them.

@@ -1,0 +1,125 @@
+1.1 GHz trial (runs 27 to 29)
+=============================
+
+Release 1.3 is signed off at a ``clk_core`` period of 1000 ps. These runs
+take the same block to the 1.1 GHz grade, 909 ps, and stop after the clock
+tree stage, which is where the grade is judged before global routing. Every
+class table below comes from ``scripts/setup_classes.tcl`` at SS in ``func``
+with both corners loaded, so that the port budget reference is picked as the
+flow picks it. The placed and tree databases use the flow's placement
+estimate with the clock wires on M5. Run 26's routed database uses
+sign-off's SS and FF parasitics and its own reference register
+(``u_sequencer.endpoint_q[39]``).
+
+========= ============================================== ==============================
+Run       What                                           Command
+========= ============================================== ==============================
+26 at 909 release 1.3's routed database, constraints of  ``setup_classes.tcl`` only
+          commit 6a73741 (909 ps, crossing fixed)
+27        release 1.3 (c965b3c) with only the period     ``make cts NUM_CORES=8``
+          and the bounds of one period set to 909 ps
+28        commit 6a73741 with the tree stage fixes of    ``make cts NUM_CORES=4``
+          7dce8a7 and 5b59297
+29        run 28's placement, tile input leaves moved    ``make cts NUM_CORES=8``
+          up their chains ahead of the hold repair
+========= ============================================== ==============================
+
+The crossing
+------------
+
+The bridge's bound on its held address and write data ended on
+``all_registers -clock clk_core``, which holds no clock gate. The address
+also decodes into the twelve configuration registers' clock gate enables, so
+at 909 ps those paths were timed as ordinary ``clk_ring`` to ``clk_core``
+paths between clocks that share no period (STA-1010). Both bounds on held
+registers now end on every endpoint of the capturing clock. On run 26's
+routed database every crossing path then sits in the ``path delay`` group,
+that is under a bound, and none ends on an SRAM::
+
+    clk_ring -> clk_core: 215 endpoints, all bounded (202 registers, 13 clock gate enables)
+    clk_core -> clk_ring:  18 endpoints, all bounded (registers)
+
+Placement repair had spent SLVT cells on the unmeetable enables in run 27
+(``AND3x2_ASAP7_75t_SL`` and the like on ``held_address`` into the gates).
+
+Classes
+-------
+
+Setup at SS in ``func``, endpoints below 0 ps:
+
+============================ ========== ================== ================= ============== ==============
+Class                        Run 26     Run 27, placement  Run 27, tree      Run 28, tree   Run 29, tree
+                             at 909 ps  (1.3 constraints)  (1.3 constraints)
+============================ ========== ================== ================= ============== ==============
+crossing, gate enables       fixed      13, -178.7 ps      13, -258.3 ps     fixed          fixed
+tile inputs                  123, -39.6 none               130, -40.6 ps     130, -46.0 ps  123, -57.4 ps
+stall into u_seg_ram's gate  1, -30.8   none               none              none           none
+transform products           2, -19.5   none               none              none           none
+lanes                        13, -14.1  none               none              none           none
+score_ready                  3, -8.2    none               none              none           none
+score FIFO                   7, -6.6    none               none              none           none
+============================ ========== ================== ================= ============== ==============
+
+At placement, with ideal clocks, run 28 has no endpoint below +19.1 ps
+(``u_scoring``), and run 27 none below +49 ps apart from the crossing. The
+flow's own repair at 909 ps, which sizes and swaps threshold voltages at
+placement and again after the tree, closes the stall, the transform, the
+lanes and the score paths that run 26 leaves short when read at 909 ps. The
+tile inputs are left.
+
+Tile inputs
+-----------
+
+A tile input has 909 - 650 - 30 ps of uncertainty - 17 ps of setup, about
+212 ps, from the reference register's late arrival at SS to the input
+register's early one. Run 28's worst (``tile_data[57]``)::
+
+    348.5 ps  reference register's clock, late at SS (u_reciprocal.side_2[32])
+    650.0 ps  input external delay
+    214.1 ps  port, six hold buffers (BUFx2_ASAP7_75t_R) and the input buffer
+    304.0 ps  input register's clock, early at SS (clkbuf_leaf_0_clk_core_regs)
+    -46.0 ps  slack
+
+The six hold buffers are there for hold at FF, where the same budget counts
+from the reference's early arrival and the input register's late one. The
+5% derate works against the inputs at both corners, and at both the input
+registers come out later than the mean (run 26 at sign-off: +14.1 ps at SS,
++19.8 ps at FF). Delay on the data path costs about 2.4 times as much at SS
+as it gains at FF, while a clock leaf's buffers and wire cost less than
+twice as much. Hastening the input registers' leaves before the hold repair
+therefore gains more setup than it costs, as long as the registers stay
+within 5% of the period of the mean arrival (sign-off's port skew limit,
+45.5 ps at 909 ps).
+
+Run 29 moved the seven leaves of the tile input registers up their chains
+by 35 ps or more before the hold repair (five from
+``clknet_1_0_0_clk_core_regs`` at 279 ps to ``clknet_0_clk_core_regs`` at
+228 ps). The registers came out 29 ps earlier at SS, but the leaves now hang
+on a long wire from the subtree's root in the middle of the core, 72.9 ps of
+the worst path's clock, and wire gains little more at FF than it costs at
+SS. The hold repair put the same six buffers on the inputs, and the tile
+inputs fell to -57.4 ps (123 endpoints) with hold at FF between +19.1 and
++38.0 ps. The change was not kept and is not in the repository. A move that helps has to take out gate
+delay near the registers and keep the leaves' wires short, or move the
+registers' budget reference instead.
+
+Tree stage faults found on the way
+----------------------------------
+
+- Clock balancing stopped run 27's tree stage in its third round with
+  ``[ERROR EST-0104] inconsistent parasitics state``: a threshold voltage
+  step left the parasitics stale for the next delay cell's
+  ``insert_buffer``. The parasitics are now estimated again before such an
+  insertion (7dce8a7).
+- The scan reorder stopped run 27's second attempt with ``scan chain 6: no
+  buffer path from its last flop to scan_out[6] alone``: placement repair
+  had buffered the last flop's output as one tree with its functional
+  loads. The port buffer now leaves that tree (5b59297).
+
+Not run
+-------
+
+None of these runs went to global routing: run 28's tile inputs are just
+outside the 5% (-45.5 ps) that the grade allows at the tree stage, and run
+29's further outside. Hold after routing, power at 1.1 GHz, the insertion
+delay and the 1000 ps reading of a 909 ps build are not measured yet.

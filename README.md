@@ -6,7 +6,8 @@ and the current edge distance tile: each segment is moved into the camera
 frame, sampled, projected through a two-coefficient lens model into the
 128 x 64 tile, and every sample adds a clipped squared distance and an
 orientation penalty to its particle's 24-bit score. The block is one flat hard
-macro on ASAP7 at 1.0 GHz with six SRAM macros and two projection lanes.
+macro on ASAP7 with six SRAM macros and two projection lanes, released at
+1.0 GHz and being closed at 1.1 GHz.
 
 ![Routed layout of run 26](runs/layout.png)
 
@@ -18,6 +19,28 @@ layer in its own colour, and the pins on the edges. Supply rails and straps,
 taps, fill and decaps are left out.
 
 ## Status
+
+**Main carries the 1.1 GHz grade, which is not closed.** The `clk_core`
+period is set once, in `design.json` (909 ps), and synthesis, the flow, both
+constraint files, the reset simulation and the views read it there. The
+views also carry functional SDCs at 1000 ps for the 1.0 GHz grade of the
+same layout. The tree stage trial of runs 27 to 29 (`runs/grade_trial.rst`)
+found a fault in the bridge's crossing bound, which ended on registers only
+and left 13 clock gate enables timed as ordinary paths between the two
+clocks (fixed for both grades), and two faults of the tree stage (fixed).
+The flow's own repair at 909 ps closes every register-to-register path after
+the tree, and the `tile_*` inputs into their first registers are still
+short: -46.0 ps at SS at the tree stage of run 28 (commit 6a73741 with the
+tree fixes). Run 29 moved their clock leaves up the tree ahead of the hold
+repair, which hung them on a long wire and made them worse (-57.4 ps), so
+that change was not kept. No 909 ps build has been routed or signed off yet, so
+hold, power at 1.1 GHz, the insertion delay and the 1000 ps reading are not
+measured. `make signoff` on main builds at 909 ps and is expected to fail
+setup in `func` at SS, which `signoff/pending` lists.
+
+Release 1.3 below stays the released design, rebuildable from its commit
+(e71e42e), until a 1.1 GHz build replaces it. Every figure in the rest
+of this section and in the targets table is release 1.3's, at 1000 ps.
 
 **Release 1.3 is commit e71e42e**, built by run 26
 (`runs/release_run_26.rst`): `make release-check` at that commit, a clean

@@ -22,9 +22,10 @@ taps, fill and decaps are left out.
 
 **Main carries the 1.1 GHz grade, which is not closed.** The `clk_core`
 period is set once, in `design.json` (909 ps), and synthesis, the flow, both
-constraint files, the reset simulation and the views read it there. The
-views also carry functional SDCs at 1000 ps for the 1.0 GHz grade of the
-same layout. The tree stage trial of runs 27 to 29 (`runs/grade_trial.rst`)
+constraint files and the views read it there. The views also carry
+functional SDCs at 1000 ps for the 1.0 GHz grade of the same layout. The
+four-state reset simulation runs `clk_core` at the slower grade, since at
+909 ps its samples between `clk_core` edges would meet `clk_ring` edges. The tree stage trial of runs 27 to 29 (`runs/grade_trial.rst`)
 found a fault in the bridge's crossing bound, which ended on registers only
 and left 13 clock gate enables timed as ordinary paths between the two
 clocks (fixed for both grades), and two faults of the tree stage (fixed).

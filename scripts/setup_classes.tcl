@@ -122,6 +122,18 @@ proc unit_of {name} {
     return $first
 }
 
+set worst_path ""
+foreach path [find_timing_paths -path_delay max -corner $corner -group_path_count 1 -endpoint_path_count 1] {
+    if {$worst_path eq "" || [get_property $path slack] < [get_property $worst_path slack]} {
+        set worst_path $path
+    }
+}
+if {$worst_path eq ""} {
+    fail "no setup path at $corner"
+}
+puts [format "worst setup slack %.1f ps at %s" [get_property $worst_path slack] \
+          [get_full_name [get_property $worst_path endpoint]]]
+
 set classes {}
 set paths [find_timing_paths -path_delay max -corner $corner -group_path_count 1000000 -endpoint_path_count 1 \
                -slack_max [expr {$slack_max - 1e-6}]]

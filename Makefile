@@ -99,7 +99,7 @@ FINAL_ODB   = $(RESULTS)/6_final.odb
 SYNTH_NET   = $(RESULTS)/1_2_yosys.v
 
 .PHONY: scan-shift scan-capture reset-xsim figures shift-power power-breakdown macro-clock-check test-macro-clock-check own-checks \
-        hold-step-correlation signoff release-check
+        hold-step-correlation timing-1000 power-1000 signoff release-check
 
 scan-shift:
 	python3 scripts/scan_shift.py $(FINAL_ODB) --work build/scan_shift/final
@@ -140,6 +140,19 @@ power-breakdown:
 	    || { tail -20 $(POWER_BREAKDOWN)/session.log; exit 1; }
 	python3 scripts/power_breakdown.py $(POWER_BREAKDOWN) $(SIGNOFF_OUT) --rst $(POWER_BREAKDOWN)/breakdown.rst
 
+# The 1.0 GHz grade of the same layout: setup by class at 1000 ps with the
+# sign-off run's parasitics and reference, and workload power from a
+# workload run of its own at 1000 ps
+timing-1000:
+	ELE_CLK_CORE_PERIOD_PS=1000 ELE_PORT_REFERENCE=$(abspath $(RESULTS))/5_2_port_reference.tcl \
+	    CLASSES_DB=$(FINAL_ODB) CLASSES_CORNER=slow CLASSES_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/setup_classes.tcl \
+	    > build/timing_1000.log 2>&1 || { tail -20 build/timing_1000.log; exit 1; }
+	grep -v '^\[' build/timing_1000.log | grep -A40 '^clk_core period'
+
+power-1000:
+	python3 scripts/power_at_period.py 1000 --work build/power_1000
+
 # SRAM clock gating, proven on the RTL and shown to fail on mutants of it
 MACRO_CLOCK_WORK ?= build/macro_clock_check
 
@@ -164,6 +177,8 @@ signoff: finish
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory test-check-views || status=1; \
 	$(MAKE) --no-print-directory hold-step-correlation || status=1; \
+	$(MAKE) --no-print-directory timing-1000 || status=1; \
+	$(MAKE) --no-print-directory power-1000 || status=1; \
 	exit $$status
 
 # Hand-off views: make views, make check-views

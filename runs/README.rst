@@ -328,6 +328,28 @@ clock tree. Overflow, DRC and routed figures follow from global routing on.
      - 
      - 
      - ``grade_trial.rst``
+   * - 30
+     - as run 28, shift hold repair naming the tree stage's references (not kept)
+     - tree stage at 909 ps from run 28's placement
+     - the same as run 28
+     - the same as run 28
+     - 
+     - n/a
+     - 
+     - 
+     - 
+     - ``grade_trial.rst``
+   * - 31
+     - as run 30, hold into scan flops' D pins cut in shift (not kept, sign-off refuses it)
+     - shift hold step on run 30's tree
+     - +7.6 (tile inputs)
+     - 0
+     - 
+     - n/a
+     - 
+     - 
+     - 
+     - ``grade_trial.rst``
 
 Figures marked * count every cell on a row, taps included, as the early
 sign-off run or the detailed placer reported them.

@@ -1,4 +1,4 @@
-1.1 GHz trial (runs 27 to 29)
+1.1 GHz trial (runs 27 to 31)
 =============================
 
 Release 1.3 is signed off at a ``clk_core`` period of 1000 ps. These runs
@@ -22,6 +22,10 @@ Run       What                                           Command
           7dce8a7 and 5b59297
 29        run 28's placement, tile input leaves moved    ``make cts NUM_CORES=8``
           up their chains ahead of the hold repair
+30        run 28 again (NUM_CORES=4), the shift hold     ``make cts NUM_CORES=4``
+          repair naming the tree stage's references
+31        run 30's tree, shift hold repair again with    shift hold step only
+          hold into scan flops' D pins cut in ``shift``
 ========= ============================================== ==============================
 
 The crossing
@@ -103,6 +107,45 @@ inputs fell to -57.4 ps (123 endpoints) with hold at FF between +19.1 and
 delay near the registers and keep the leaves' wires short, or move the
 registers' budget reference instead.
 
+Where the tile inputs lose their setup
+--------------------------------------
+
+Run 30 repeated run 28 exactly (5,127 hold buffers in the tree stage's
+repair, setup +4.0 and hold -2.0 ps in its own reading, 184 buffers in the
+shift hold repair). Its shift hold repair read the budgets against the
+register that the tree stage had picked, which is the one it had picked for
+itself in run 28 as well, so a second pick was not the cause.
+
+The tree stage's repair fixes hold only where setup stays above its 10 ps
+margin, and it left the tile inputs short of hold at FF. Read in a session
+of its own on the tree stage's database, with the functional constraints as
+sign-off reads them, ``input_data_q[0]`` has -2.04 ps of hold at FF, the
+same as in the shift constraints. The shift hold repair that follows is not
+bound by the functional setup. It found 146 endpoints short of its 15 ps
+margin, the worst a reset synchroniser's D pin (-36.4 ps) and tile inputs
+such as ``input_data_q[0]`` (-2.04 ps), and put 184 buffers on them.
+
+Run 31 cut hold into the scan flops' D pins in ``shift`` (with scan_en at 1
+D does not reach the state) and ran the shift hold step again on run 30's
+tree. Its repair then found 8 endpoints (SI and SRAM pins) and added no
+buffer on a D pin, and the tile inputs came out at +7.6 ps of setup at SS,
+with no class below 0. The shift repair's buffers on the tile inputs' D pins
+had therefore cost them 54 ps of setup. Sign-off does not allow it: ``constrained`` failed
+on run 26's layout with ``port_hold: 213 ports are timed against a clock for
+setup, with hold cut``, since a clocked port keeps its hold check in every
+mode. The cut was not kept.
+
+So at the tree stage the tile inputs have no window that meets both checks
+with the flow's margins. Without the shift buffers they have +7.6 ps of
+setup at SS and about -2 ps of hold at FF. The buffers that bring hold to
++15 ps cost them about 54 ps of setup, 2.4 ps at SS for each ps at FF.
+The levers left are the ones that change that exchange rate or the window
+itself: a smaller hold target on these inputs than the flow's 15 ps (sign-off
+asks for +6), hold buffers of a lower threshold voltage (about 10% less SS
+delay for the same FF delay), data wire in place of buffers, since wire
+delay hardly changes between the corners, and input registers clocked
+earlier at FF without being clocked earlier at SS.
+
 Tree stage faults found on the way
 ----------------------------------
 
@@ -120,6 +163,6 @@ Not run
 -------
 
 None of these runs went to global routing: run 28's tile inputs are just
-outside the 5% (-45.5 ps) that the grade allows at the tree stage, and run
-29's further outside. Hold after routing, power at 1.1 GHz, the insertion
+outside the 5% (-45.5 ps) that the grade allows at the tree stage, run 29's
+further outside, and run 31 rests on a cut that sign-off refuses. Hold after routing, power at 1.1 GHz, the insertion
 delay and the 1000 ps reading of a 909 ps build are not measured yet.

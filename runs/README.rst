@@ -350,6 +350,17 @@ clock tree. Overflow, DRC and routed figures follow from global routing on.
      - 
      - 
      - ``grade_trial.rst``
+   * - 32
+     - as run 30, shift hold repair with a 6 ps margin (not kept)
+     - shift hold step on run 30's tree
+     - -23.0 (tile inputs)
+     - -1,240
+     - +4.3 to +20.0 on the tile inputs (FF, estimate)
+     - n/a
+     - 
+     - 
+     - 
+     - ``grade_trial.rst``
 
 Figures marked * count every cell on a row, taps included, as the early
 sign-off run or the detailed placer reported them.

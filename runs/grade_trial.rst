@@ -1,4 +1,4 @@
-1.1 GHz trial (runs 27 to 31)
+1.1 GHz trial (runs 27 to 32)
 =============================
 
 Release 1.3 is signed off at a ``clk_core`` period of 1000 ps. These runs
@@ -26,6 +26,8 @@ Run       What                                           Command
           repair naming the tree stage's references
 31        run 30's tree, shift hold repair again with    shift hold step only
           hold into scan flops' D pins cut in ``shift``
+32        run 30's tree, shift hold repair again with a  shift hold step only,
+          6 ps margin in place of 15                     ``HOLD_SLACK_MARGIN=6``
 ========= ============================================== ==============================
 
 The crossing
@@ -134,6 +136,11 @@ had therefore cost them 54 ps of setup. Sign-off does not allow it: ``constraine
 on run 26's layout with ``port_hold: 213 ports are timed against a clock for
 setup, with hold cut``, since a clocked port keeps its hold check in every
 mode. The cut was not kept.
+
+Run 32 ran the shift hold step again on run 30's tree with a hold margin
+of 6 ps in place of 15. It put 113 buffers on 110 endpoints, and the tile
+inputs came out at -23.0 ps of setup at SS (106 endpoints) with +4.3 to
++20.0 ps of hold at FF. A smaller margin alone does not close them.
 
 So at the tree stage the tile inputs have no window that meets both checks
 with the flow's margins. Without the shift buffers they have +7.6 ps of

@@ -26,7 +26,7 @@ constraint files and the views read it there. The views also carry
 functional SDCs at 1000 ps for the 1.0 GHz grade of the same layout. The
 four-state reset simulation runs `clk_core` at the slower grade, since at
 909 ps its samples between `clk_core` edges would meet `clk_ring` edges. The
-tree stage trial of runs 27 to 31 (`runs/grade_trial.rst`) found a fault in
+tree stage trial of runs 27 to 32 (`runs/grade_trial.rst`) found a fault in
 the bridge's crossing bound, which ended on registers only and left 13 clock
 gate enables timed as ordinary paths between the two clocks (fixed for both
 grades), and two faults of the tree stage (fixed). The flow's own repair at
@@ -41,11 +41,12 @@ above its margin, and the shift hold repair after it, which is not bound by
 functional setup, then buys the hold back with buffers that cost 54 ps of
 setup. Cutting hold into D pins in `shift` removed them (+7.6 ps), but sign-
 off keeps every clocked port's hold check, so the inputs need a wider window
-instead. No 909 ps build has been routed or signed off yet, so hold, power
-at 1.1 GHz, the insertion delay and the 1000 ps reading are not measured.
-`make signoff` on main builds at 909 ps and is expected to fail setup in
-`func` at SS, which `signoff/pending` lists. It also reads the layout at
-1000 ps (`make timing-1000`, `make power-1000`), which on run 26's database
+instead. A 6 ps margin in the shift repair alone left them at -23.0 ps (run
+32). No 909 ps build has been routed or signed off yet, so hold, power at
+1.1 GHz, the insertion delay and the 1000 ps reading are not measured. `make
+signoff` on main builds at 909 ps and is expected to fail setup in `func` at
+SS, which `signoff/pending` lists. It also reads the layout at 1000 ps
+(`make timing-1000`, `make power-1000`), which on run 26's database
 reproduce sign-off's own +51.4 ps and 54.901 mW.
 
 Release 1.3 below stays the released design, rebuildable from its commit

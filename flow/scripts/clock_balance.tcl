@@ -164,6 +164,45 @@ proc ele_centre_leaves {block sinks max_offset} {
     puts "Leaf buffers moved to their registers: $moved"
 }
 
+# Leaves of the registers that capture an input port, fed through a buffer
+# of their own beside them where their parent stands far away. The parent's
+# wire then drives one input instead of spreading to every leaf, and wire
+# delay, which hardly changes between SS and FF, gives way to cell delay,
+# which balancing adds back and which scales like the rest of the tree.
+proc ele_gather_port_leaves {block pattern max_distance} {
+    set groups [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [$inst getName]] || ![[$inst getMaster] isSequential]} { continue }
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { continue }
+        set driver [ele_driver [$clock getNet]]
+        if {$driver eq ""} { continue }
+        set leaf [$driver getInst]
+        if {![string match BUF* [[$leaf getMaster] getName]]} { continue }
+        set input [ele_clock_input $leaf]
+        if {[$input getNet] eq "NULL"} { continue }
+        dict set groups [[$input getNet] getName] $input 1
+    }
+    set gathered 0
+    dict for {name inputs} $groups {
+        set inputs [dict keys $inputs]
+        set parent [ele_driver [$block findNet $name]]
+        if {$parent eq "" || [llength $inputs] < 2} { continue }
+        lassign [ele_centre $inputs] cx cy
+        lassign [[$parent getInst] getLocation] px py
+        set distance [ord::dbu_to_microns [expr {abs($cx - $px) + abs($cy - $py)}]]
+        if {$distance <= $max_distance} { continue }
+        set loads [lmap input $inputs {ele_sta_pin $input}]
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $loads \
+            -location [list [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]] \
+            -buffer_name clock_gather_ -net_name clock_gather_net_
+        puts [format "Port leaves on %s: %d gathered behind a buffer %.1f um from their parent" \
+            $name [llength $inputs] $distance]
+        incr gathered
+    }
+    puts "Port leaf groups gathered: $gathered"
+}
+
 # The buffered part of a clock's tree above its clock gates
 proc ele_ungated_nets {port_name} {
     set block [ord::get_db_block]

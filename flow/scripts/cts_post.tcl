@@ -15,6 +15,11 @@ set core_sinks [ele_sinks clk_core]
 ele_split_leaves $block $core_sinks 30
 ele_centre_leaves $block $core_sinks 15
 ele_gather_dummy_loads $block
+
+# The tile inputs' leaves behind a buffer beside them (run 33: the tile
+# inputs from -46.0 to -25.7 ps at the tree stage)
+estimate_parasitics -placement
+ele_gather_port_leaves $block {u_tile_port.input_*} 20
 detailed_placement
 
 # Arrivals against the built tree, with the constraints of placement, since

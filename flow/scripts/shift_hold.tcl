@@ -26,6 +26,18 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
+# The stream and ring inputs reach D pins in both modes with the same hold
+# check, which the functional repairs fix as far as their setup allows. Here
+# that hold would be bought again free of the functional setup, so this
+# session leaves it out; sign-off still times it in shift (run 33 against
+# run 35: the tile inputs at -25.7 and +8.4 ps of setup at SS).
+set stream_inputs [get_ports {tile_valid tile_last tile_data[*] load_valid load_last load_data[*]
+                              score_ready ring_in_valid ring_in_data[*]}]
+set data_pins [lmap pin [all_registers -data_pins] {
+    expr {[get_property $pin lib_pin_name] eq "D" ? $pin : [continue]}
+}]
+set_false_path -hold -from $stream_inputs -to $data_pins
+
 puts "Shift mode before the hold repair"
 report_worst_slack -min -digits 1
 report_checks -path_delay min -group_path_count 3 -format end

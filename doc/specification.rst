@@ -314,7 +314,11 @@ the tree is built, and the tree is finished by our own script in four steps:
    halved until every group fits, each group with a copy of the leaf buffer
    at its middle. Every leaf buffer then sits at the middle of its registers,
    which keeps the clock edge at every register within the sign-off slew
-   limit.
+   limit. The leaves of the tile inputs' registers, whose parent stood some
+   70 um away, get a buffer of their own among them. Their clock then has
+   cell delay where it had wire delay, which changes little between SS and
+   FF, so those registers stay at the same place against the mean arrival at
+   both corners.
 #. The tree builder sometimes hangs a clock gate at the end of its own
    delay chain, so that the gate's registers come out later than nearly all
    others and would set the common target below. A gate whose registers are
@@ -367,9 +371,10 @@ takes five more before the accumulator.
 
 At the 1.1 GHz grade a stage has 909 ps, and the logic budget falls to about
 510 ps. The stages stay as planned. The flow's own repair at 909 ps closes
-every register-to-register stage after the clock tree stage, and the paths
-that are still short are the tile inputs, whose 650 ps outside budget leaves
-259 ps inside (``runs/grade_trial.rst``).
+every register-to-register stage after the clock tree stage. The tile
+inputs, whose 650 ps outside budget leaves 259 ps inside, needed the two
+changes of the clock trees and the shift hold repair below to reach +8.4 ps
+at the tree stage (``runs/grade_trial.rst``).
 
 Floorplan
 ---------
@@ -436,7 +441,10 @@ paths, and with its setup cut, because ``scan_en`` never changes between
 100 MHz. Paths that only the
 test modes open, such as a reset port into its synchroniser under
 ``test_mode``, get a hold repair of their own with the ``shift`` file after
-the clock tree stage. Every input is driven
+the clock tree stage. That repair leaves out the stream and ring inputs' D
+pins, whose hold is the same in both modes and is fixed by the functional
+repairs within the setup they leave. Repaired again in ``shift``, free of
+that setup, it cost the tile inputs 34 ps of setup at 909 ps. Every input is driven
 by ``BUFx4_ASAP7_75t_L``, every output loads 5 fF, cells and nets are derated
 by 5%, and the typical-only SRAM views by 10%. There are no clock groups, no multicycle paths and no blanket false
 paths.

@@ -361,6 +361,39 @@ clock tree. Overflow, DRC and routed figures follow from global routing on.
      - 
      - 
      - ``grade_trial.rst``
+   * - 33
+     - as run 30, tile input leaves behind a buffer beside them
+     - tree stage at 909 ps from run 28's placement
+     - -25.7 (tile inputs)
+     - -1,142
+     - +18.5 to +32.5 on the tile inputs (FF, estimate)
+     - n/a
+     - 
+     - 
+     - 
+     - ``grade_trial.rst``
+   * - 34
+     - as run 33, shift hold repair with a 6 ps margin (not kept)
+     - shift hold step on run 33's tree
+     - +8.4
+     - 0
+     - +7.9 to +18.4 on the tile inputs (FF, estimate)
+     - n/a
+     - 
+     - 
+     - 
+     - ``grade_trial.rst``
+   * - 35
+     - f0e0e4d (run 33, shift hold repair leaving the stream inputs' D pins out)
+     - shift hold step on run 33's tree
+     - +8.4
+     - 0
+     - +7.9 to +18.4 on the tile inputs (FF, estimate)
+     - n/a
+     - 
+     - 
+     - 
+     - ``grade_trial.rst``
 
 Figures marked * count every cell on a row, taps included, as the early
 sign-off run or the detailed placer reported them.

@@ -1,4 +1,4 @@
-1.1 GHz trial (runs 27 to 32)
+1.1 GHz trial (runs 27 to 36)
 =============================
 
 Release 1.3 is signed off at a ``clk_core`` period of 1000 ps. These runs
@@ -28,6 +28,13 @@ Run       What                                           Command
           hold into scan flops' D pins cut in ``shift``
 32        run 30's tree, shift hold repair again with a  shift hold step only,
           6 ps margin in place of 15                     ``HOLD_SLACK_MARGIN=6``
+33        run 28's placement, tile input leaves behind   ``make cts NUM_CORES=4``
+          a buffer of their own beside them
+34        run 33's tree, shift hold repair with a 6 ps   shift hold step only,
+          margin                                         ``HOLD_SLACK_MARGIN=6``
+35        run 33's tree, shift hold repair leaving the   shift hold step only
+          stream and ring inputs' D pins out (f0e0e4d)
+36        commit f0e0e4d from a clean build folder       ``make route NUM_CORES=10``
 ========= ============================================== ==============================
 
 The crossing
@@ -153,6 +160,46 @@ delay for the same FF delay), data wire in place of buffers, since wire
 delay hardly changes between the corners, and input registers clocked
 earlier at FF without being clocked earlier at SS.
 
+Closing the tile inputs at the tree stage
+-----------------------------------------
+
+Run 33 gave the seven leaves of the tile input registers a buffer of their
+own at their centre, 68.6 um from their parent ``clkbuf_1_0_0_clk_core_regs``.
+The parent's wire then drives one input instead of spreading to every leaf,
+and balancing fills the difference with cell delay, which scales between
+the corners like the rest of the tree. The tile inputs came out at -25.7 ps
+(122 endpoints) and their hold at FF rose to +18.5 to +32.5 ps, because the
+shift hold repair still bought 15 ps of margin on them (148 buffers on 143
+endpoints).
+
+The tree stage's functional reading of the tile inputs' hold equals the
+shift reading on the same database (-2.04 ps at ``input_data_q[0]`` in run
+30 in both), since both read the same D pin arc against the same reference.
+The shift repair therefore only buys again, free of the functional setup,
+what the functional repair has left for setup's sake. Run 35 lets it leave
+the stream and ring inputs' D pins out, in its own session. Sign-off still
+times them in ``shift``. Run 34 tried a 6 ps margin for the whole shift
+repair instead and came out the same for the tile inputs.
+
+=== ================================================ ============================ ==========================
+Run Change                                           Tile inputs, setup at SS     Tile inputs, hold at FF
+=== ================================================ ============================ ==========================
+28  none                                             -46.0 ps (130 endpoints)     +12.9 to +28.5 ps
+29  leaves moved up their chains                     -57.4 ps (123)               +19.1 to +38.0 ps
+31  hold into D cut in ``shift`` (refused)           +7.6 ps                      
+32  shift repair margin 6 ps                         -23.0 ps (106)               +4.3 to +20.0 ps
+33  leaves gathered behind a buffer                  -25.7 ps (122)               +18.5 to +32.5 ps
+34  33, shift repair margin 6 ps                     +8.4 ps, no class below 0    +7.9 to +18.4 ps
+35  33, shift repair leaving stream D pins out       +8.4 ps, no class below 0    +7.9 to +18.4 ps
+=== ================================================ ============================ ==========================
+
+Hold here is the functional reading at FF with the tree stage estimate.
+Run 35's shift repair put 22 buffers on 17 endpoints, none of them a stream
+input. Its worst setup at SS is +8.4 ps (``input_data_q[31]``), under the
++20 ps that the hold step after routing would want to spend on these
+inputs. Run 36 builds commit f0e0e4d from synthesis to see where global and
+detailed routing take them.
+
 Tree stage faults found on the way
 ----------------------------------
 
@@ -169,7 +216,8 @@ Tree stage faults found on the way
 Not run
 -------
 
-None of these runs went to global routing: run 28's tile inputs are just
-outside the 5% (-45.5 ps) that the grade allows at the tree stage, run 29's
-further outside, and run 31 rests on a cut that sign-off refuses. Hold after routing, power at 1.1 GHz, the insertion
+Runs 27 to 35 stopped at the tree stage: run 28's tile inputs were just
+outside the 5% (-45.5 ps) that the grade allows there, run 29's further
+outside, run 31 rested on a cut that sign-off refuses, and runs 32 to 35 ran
+single steps on earlier trees. Hold after routing, power at 1.1 GHz, the insertion
 delay and the 1000 ps reading of a 909 ps build are not measured yet.

@@ -23,31 +23,27 @@ taps, fill and decaps are left out.
 **Main carries the 1.1 GHz grade, which is not closed.** The `clk_core`
 period is set once, in `design.json` (909 ps), and synthesis, the flow, both
 constraint files and the views read it there. The views also carry
-functional SDCs at 1000 ps for the 1.0 GHz grade of the same layout. The
-four-state reset simulation runs `clk_core` at the slower grade, since at
-909 ps its samples between `clk_core` edges would meet `clk_ring` edges. The
-tree stage trial of runs 27 to 32 (`runs/grade_trial.rst`) found a fault in
-the bridge's crossing bound, which ended on registers only and left 13 clock
-gate enables timed as ordinary paths between the two clocks (fixed for both
-grades), and two faults of the tree stage (fixed). The flow's own repair at
-909 ps closes every register-to-register path after the tree, and the
-`tile_*` inputs into their first registers are still short: -46.0 ps at SS
-at the tree stage of run 28 (commit 6a73741 with the tree fixes). Run 29
-moved their clock leaves up the tree ahead of the hold repair, which hung
-them on a long wire and made them worse (-57.4 ps), so that change was not
-kept. Runs 30 and 31 found where the setup goes. The tree stage's repair
-leaves these inputs about 2 ps short of hold at FF, because it keeps setup
-above its margin, and the shift hold repair after it, which is not bound by
-functional setup, then buys the hold back with buffers that cost 54 ps of
-setup. Cutting hold into D pins in `shift` removed them (+7.6 ps), but sign-
-off keeps every clocked port's hold check, so the inputs need a wider window
-instead. A 6 ps margin in the shift repair alone left them at -23.0 ps (run
-32). No 909 ps build has been routed or signed off yet, so hold, power at
-1.1 GHz, the insertion delay and the 1000 ps reading are not measured. `make
-signoff` on main builds at 909 ps and is expected to fail setup in `func` at
-SS, which `signoff/pending` lists. It also reads the layout at 1000 ps
-(`make timing-1000`, `make power-1000`), which on run 26's database
-reproduce sign-off's own +51.4 ps and 54.901 mW.
+functional SDCs at 1000 ps for the 1.0 GHz grade of the same layout, and
+`make signoff` also reads the layout at 1000 ps (`make timing-1000`, `make
+power-1000`, which on run 26's database reproduce sign-off's own +51.4 ps
+and 54.901 mW). The four-state reset simulation runs `clk_core` at the
+slower grade, since at 909 ps its samples between `clk_core` edges would
+meet `clk_ring` edges. The tree stage trial of runs 27 to 35
+(`runs/grade_trial.rst`) found a fault in the bridge's crossing bound, which
+ended on registers only and left 13 clock gate enables timed as ordinary
+paths between the two clocks (fixed for both grades), and two faults of the
+tree stage (fixed). The flow's own repair at 909 ps closes every register-
+to-register path after the tree. The `tile_*` inputs were left at -46.0 ps
+(run 28). Two changes bring them to +8.4 ps at the tree stage with no class
+below 0 (run 35, commit f0e0e4d): their clock leaves gather behind a buffer
+of their own, so that wire delay, which hardly changes between the corners,
+gives way to cell delay, and the shift hold repair no longer buys hold on
+the stream inputs' D pins again, free of the functional setup. No 909 ps
+build has been routed or signed off yet, so hold after routing, power at 1.1
+GHz, the insertion delay and the 1000 ps reading are not measured. Run 36, a
+build of f0e0e4d from synthesis, was started for that. `make signoff` on
+main builds at 909 ps and is not expected to pass yet. `signoff/pending`
+lists setup in `func` at SS.
 
 Release 1.3 below stays the released design, rebuildable from its commit
 (e71e42e), until a 1.1 GHz build replaces it. Every figure in the rest

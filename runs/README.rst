@@ -394,6 +394,17 @@ clock tree. Overflow, DRC and routed figures follow from global routing on.
      - 
      - 
      - ``grade_trial.rst``
+   * - 36
+     - f0e0e4d
+     - global routing at 909 ps from an empty build folder
+     - +10.1 (flow's repair, router's parasitics)
+     - 0
+     - +6.2 (input_data_q[37], flow's repair)
+     - 0
+     - 
+     - 
+     - 
+     - ``grade_trial.rst``
 
 Figures marked * count every cell on a row, taps included, as the early
 sign-off run or the detailed placer reported them.

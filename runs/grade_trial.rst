@@ -197,8 +197,18 @@ Hold here is the functional reading at FF with the tree stage estimate.
 Run 35's shift repair put 22 buffers on 17 endpoints, none of them a stream
 input. Its worst setup at SS is +8.4 ps (``input_data_q[31]``), under the
 +20 ps that the hold step after routing would want to spend on these
-inputs. Run 36 builds commit f0e0e4d from synthesis to see where global and
-detailed routing take them.
+inputs.
+
+Run 36 built commit f0e0e4d from an empty build folder on ten threads. Its
+tree stage came out as run 35's to the digit (5,179 hold buffers, 22 in the
+shift repair, tile inputs +8.4 ps). Global routing ended with no overflow
+(``Total 4638386 709725 15.30% 0 / 0 / 0``). Its setup repair started at
+-41.8 ps over 88 endpoints with the router's parasitics (lane and transform
+stages, ``gen_lane[0].u_lane.normal_x_10``) and ended at +10.1 ps. Its hold
+repair added 544 buffers and stopped at +6.2 ps (``input_data_q[37]``), short
+of its 15 ps margin because setup binds on the tile inputs. Detailed routing
+was not finished in this session, so nothing of run 36 after global routing
+is recorded.
 
 Tree stage faults found on the way
 ----------------------------------

@@ -206,9 +206,9 @@ shift repair, tile inputs +8.4 ps). Global routing ended with no overflow
 -41.8 ps over 88 endpoints with the router's parasitics (lane and transform
 stages, ``gen_lane[0].u_lane.normal_x_10``) and ended at +10.1 ps. Its hold
 repair added 544 buffers and stopped at +6.2 ps (``input_data_q[37]``), short
-of its 15 ps margin because setup binds on the tile inputs. Detailed routing
-was not finished in this session, so nothing of run 36 after global routing
-is recorded.
+of its 15 ps margin because setup binds on the tile inputs. The run was
+stopped in detailed routing at the end of the session, so nothing of it after
+global routing is recorded.
 
 Tree stage faults found on the way
 ----------------------------------

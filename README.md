@@ -42,10 +42,10 @@ the stream inputs' D pins again, free of the functional setup. No 909 ps
 build has been routed or signed off yet, so hold after routing, power at 1.1
 GHz, the insertion delay and the 1000 ps reading are not measured. Run 36, a
 build of f0e0e4d from synthesis, reached global routing with no overflow,
-setup at +10.1 ps and hold at +6.2 ps in the flow's own repair, before the
-session ended it in detailed routing. `make signoff` on main builds at 909
-ps and is not expected to pass yet. `signoff/pending` lists setup in `func`
-at SS.
+setup at +10.1 ps and hold at +6.2 ps in the flow's own repair, and was
+stopped in detailed routing at the end of the session. `make signoff` on
+main builds at 909 ps and is not expected to pass yet. `signoff/pending`
+lists setup in `func` at SS.
 
 Release 1.3 below stays the released design, rebuildable from its commit
 (e71e42e), until a 1.1 GHz build replaces it. Every figure in the rest

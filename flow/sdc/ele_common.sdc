@@ -10,13 +10,19 @@
 set input_hold_margin 0
 
 proc port_budget {clock delay inputs outputs args} {
+    # a named reference register's distance from the mean (port_reference)
+    set name [lindex $clock [lsearch -exact $clock -clock]+1]
+    set pad 0
+    if {[info exists ::port_reference_pad($name)]} {
+        set pad $::port_reference_pad($name)
+    }
     if {[llength $inputs]} {
-        set_input_delay -max $delay {*}$clock {*}$args $inputs
-        set_input_delay -min $::input_hold_margin {*}$clock {*}$args $inputs
+        set_input_delay -max [expr {$delay + $pad}] {*}$clock {*}$args $inputs
+        set_input_delay -min [expr {$::input_hold_margin - $pad}] {*}$clock {*}$args $inputs
     }
     if {[llength $outputs]} {
-        set_output_delay -max $delay {*}$clock {*}$args $outputs
-        set_output_delay -min 0 {*}$clock {*}$args $outputs
+        set_output_delay -max [expr {$delay + $pad}] {*}$clock {*}$args $outputs
+        set_output_delay -min [expr {-$pad}] {*}$clock {*}$args $outputs
     }
 }
 
@@ -31,12 +37,29 @@ proc port_budget {clock delay inputs outputs args} {
 proc port_reference {clock} {
     if {![info exists ::env(ELE_PORT_REFERENCE)] || ![info exists ::clock_tree_built] || !$::clock_tree_built
         || [catch {source $::env(ELE_PORT_REFERENCE)}]} {
+        unset -nocomplain ::port_reference_pad($clock)
         return [at_mean_arrival $clock]
     }
     set pins [get_pins $::port_reference_pin($clock)]
     if {[llength $pins] != 1} {
         error "port reference $::port_reference_pin($clock) of $clock names [llength $pins] pins"
     }
+    # The named register is the one nearest the mean, but not at it: on run
+    # 36's layout clk_ring's nearest register sat 0.84 ps before the mean at
+    # FF, and every ring budget came out 0.84 ps short of its limit against
+    # the mean. Each budget widens, -max later and -min earlier, by the
+    # register's largest distance from the mean at the corners loaded here,
+    # rounded up to the next 0.01 ps and 0.01 ps more (port_budget).
+    lassign [::clock_arrival::measure $clock] name arrivals means
+    set times [::clock_arrival::at_vertex [lindex [[lindex $pins 0] vertices] 0] rise 1]
+    if {![dict size $means] || ![dict exists $times $name]} {
+        error "port reference $::port_reference_pin($clock) of $clock has no clock arrival"
+    }
+    set offset 0.0
+    dict for {corner time} [dict get $times $name] {
+        set offset [expr {max($offset, abs($time - [dict get $means $corner]))}]
+    }
+    set ::port_reference_pad($clock) [expr {(ceil(100.0 * [sta::time_sta_ui $offset]) + 1) / 100.0}]
     return [list -clock $clock -reference_pin $pins]
 }
 

@@ -5,7 +5,7 @@ The plan was reviewed before design work by three independent readings of
 the requirements and the plan: ordinary operation (O), limits, errors and
 mode changes (L), and budgets (B). A second reading of the plan added the
 cases S1 to S3, the SRAM clock gating of release 1.3 the cases P1 to
-P5, and the 1.1 GHz grade the case P6. Each row gives the failing case, its severity, the fix and
+P5, and the 1.1 GHz grade the cases P6 and P7. Each row gives the failing case, its severity, the fix and
 the test or run that covers it. A covering entry names a bench run
 (``+test=NAME``) or a run record in ``runs/``; an entry marked *open* is not
 covered yet.
@@ -271,3 +271,19 @@ covered yet.
        stability. No other crossing ends on a gate or macro pin.
      - ``runs/grade_trial.rst``: run 26's database at 909 ps, the crossing
        class gone with the fix (13 endpoints, -461.3 ps before)
+   * - P7
+     - The named port budget reference is the register nearest the mean
+       clock arrival, not a register at it. ``clk_core``'s registers tie
+       within thousandths of a picosecond, but ``clk_ring`` has 126
+       registers in a few groups, and on run 36's layout the nearest sat
+       0.84 ps before the mean at FF. Every ring and chain 15 budget then
+       stood 0.84 ps short of its limit against the mean, and sign-off's
+       ``sdc`` check failed them.
+     - minor
+     - A session that names the reference measures that register's largest
+       distance from the mean at the corners it has loaded, and every budget
+       on that clock widens by it, rounded up to the next 0.01 ps and
+       0.01 ps more: ``-max`` later and ``-min`` earlier, so that no budget
+       is looser than its limit at any corner.
+     - ``signoff run --only sdc`` on run 36's layout (21 of 21), and run 37
+       (``grade_run_37.rst``)

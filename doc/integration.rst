@@ -48,6 +48,30 @@ register ring  clk_ring      1.6 ns
 needs no timing relation between them. Both resets are asynchronous inputs
 and are synchronised inside.
 
+Speed grades
+~~~~~~~~~~~~
+
+One layout serves two grades of ``clk_core``: 1.1 GHz (909 ps), at which
+the block is signed off, and 1.0 GHz (1000 ps), read from the same final
+database. The outside delays above are times on the SoC's wires and are the
+same at both grades, so the time left inside the block is what changes: the
+tile stream has 259 ps inside at 909 ps and 350 ps at 1000 ps. The port
+requirements and insertion delays below are properties of the layout and
+are the same numbers at both grades; the top checks them against its own
+period. ``clk_ring`` stays at 4 ns in both.
+
+Release 1.3 (run 26, commit e71e42e) is signed off at 1.0 GHz only. The
+1.1 GHz build, run 37 (commit 8d93a88, ``runs/grade_run_37.rst``), passes
+sign-off at 909 ps with setup at SS +11.6 ps in ``func``, and read at
+1000 ps its setup at SS is +102.6 ps. Its clean-clone release check has not
+run yet, so it is not released; its figures below stand beside release
+1.3's for the top's planning. Against release 1.3 it changes the layout (a
+new build at 909 ps), the constraints (the crossing bound ends on every
+endpoint of the capturing clock, so the configuration registers' clock gate
+enables carry it; a named reference register widens the budgets by its
+distance from the mean), and the views (``func`` SDCs at 909 and at
+1000 ps). The RTL and the ports are unchanged.
+
 Hold margin inside the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -56,17 +80,22 @@ block's own sign-off, so the block keeps at least 6 ps of hold in every mode
 and corner. The table gives the worst hold slack of the block's sign-off
 (register and input paths; outputs are judged at the top's receivers):
 
-====== ====== ===================== ===================== =====================
-Mode   Corner Release 1.1 (run 17)  Release 1.2 (run 22)  Release 1.3 (run 26)
-====== ====== ===================== ===================== =====================
-func   SS     +25.5 ps              +31.7 ps              +22.1 ps
-func   TT     +20.1 ps              +21.9 ps              +16.2 ps
-func   FF     +8.0 ps               +10.7 ps              +8.2 ps
-shift  SS     +25.5 ps              +31.7 ps              +22.1 ps
-shift  TT     +14.4 ps              +21.9 ps              +16.2 ps
-shift  FF     +3.2 ps               +10.7 ps              +8.2 ps
-====== ====== ===================== ===================== =====================
+====== ====== ===================== ===================== ===================== =====================
+Mode   Corner Release 1.1 (run 17)  Release 1.2 (run 22)  Release 1.3 (run 26)  1.1 GHz build (run 37)
+====== ====== ===================== ===================== ===================== =====================
+func   SS     +25.5 ps              +31.7 ps              +22.1 ps              +21.7 ps
+func   TT     +20.1 ps              +21.9 ps              +16.2 ps              +19.3 ps
+func   FF     +8.0 ps               +10.7 ps              +8.2 ps               +6.3 ps
+shift  SS     +25.5 ps              +31.7 ps              +22.1 ps              +21.7 ps
+shift  TT     +14.4 ps              +21.9 ps              +16.2 ps              +19.3 ps
+shift  FF     +3.2 ps               +10.7 ps              +8.2 ps               +6.3 ps
+====== ====== ===================== ===================== ===================== =====================
 
+Run 37, the 1.1 GHz build, leaves at least 6.3 ps everywhere, 0.3 ps above
+the margin; its worst paths at FF are ``tile_data`` inputs into their first
+registers (``tile_data[31]`` at 6.27 ps, ``tile_data[126]`` at 7.0 ps), whose
+setup at SS binds at the same time (+11.6 ps). A top that times it flat
+should expect its hold there to be the first to go.
 Release 1.3 (commit e71e42e) leaves at least 8.2 ps everywhere; its worst
 paths at FF are a scan input and a load input into their first registers
 (``scan_in[9]`` at 8.2 ps, ``load_data[11]`` at 8.3 ps). Release
@@ -76,6 +105,48 @@ FF are the load and tile input ports into their first registers
 ``rst_core_n`` into its synchroniser in ``shift`` at FF, so a top that times
 that release flat should expect a hold miss there unless its own reset path
 adds delay.
+
+Against release 1.3, the models of the 1.1 GHz build (run 37) move the
+latest ``clk_core`` insertion delay from 301.0 to 294.5 ps at SS and from
+194.8 to 188.2 ps at FF, and the earliest from 249.3 to 238.9 ps at SS and
+from 151.8 to 144.4 ps at FF. The table gives the worst requirement of each
+interface from flat timing of run 37's final database, as ``make
+check-views`` reads it, beside release 1.3's (run 26). They hold at both
+grades. The tile inputs carry the largest change:
+their data paths gained the hold buffers and their registers' clock leaves
+moved behind a buffer of their own, so the top must hold ``tile_*`` 17.3 ps
+longer at SS and may bring it 42.1 ps later. ``scan_out`` leaves up to
+51.2 ps later at SS, which the scan budgets (half the period in ``func``)
+still cover at both grades.
+
+=========== ================== ======= ======= ======= ======= ======= =======
+Requirement Ports              SS 1.3  SS r37  change  FF 1.3  FF r37  change
+=========== ================== ======= ======= ======= ======= ======= =======
+hold        ``tile_*``         156.8   174.1   +17.3   125.9   129.1   +3.2
+hold        ``load_*``         182.9   158.6   -24.3   131.3   119.1   -12.2
+hold        ``score_ready``    171.2   174.8   +3.6    121.0   119.4   -1.6
+hold        ``ring_in_*``      32.3    30.9    -1.4    36.1    35.5    -0.6
+hold        ``scan_in``        200.8   194.6   -6.2    131.3   121.4   -9.9
+setup       ``tile_*``         -63.3   -105.4  -42.1   -83.0   -89.5   -6.5
+setup       ``load_*``         -96.1   -76.3   +19.8   -88.9   -79.7   +9.2
+setup       ``score_ready``    45.4    20.1    -25.3   -10.8   -21.0   -10.2
+setup       ``ring_in_*``      31.9    29.9    -2.0    -1.9    -5.9    -4.0
+setup       ``scan_in``        -44.5   -12.7   +31.8   -26.8   -3.7    +23.1
+setup       ``rst_core_n``     -133.7  -134.0  -0.3    -94.0   -93.4   +0.6
+setup       ``rst_ring_n``     21.3    19.4    -1.9    -3.8    -5.6    -1.8
+latest      ``tile_ready``     452.2   416.2   -36.0   267.7   243.6   -24.1
+latest      ``load_ready``     475.8   475.0   -0.8    281.3   283.8   +2.5
+latest      ``score_*``        464.4   464.9   +0.5    266.4   263.8   -2.6
+latest      ``ring_out_*``     335.2   327.9   -7.3    179.2   170.8   -8.4
+latest      ``scan_out``       493.0   544.2   +51.2   291.1   317.7   +26.6
+earliest    ``tile_ready``     421.4   391.4   -30.0   255.0   233.2   -21.8
+earliest    ``load_ready``     450.7   447.3   -3.4    268.9   270.4   +1.5
+earliest    ``score_*``        396.9   369.9   -27.0   238.0   219.0   -19.0
+earliest    ``ring_out_*``     228.4   230.9   +2.5    130.2   131.7   +1.5
+earliest    ``scan_out``       294.3   286.5   -7.8    167.2   163.4   -3.8
+=========== ================== ======= ======= ======= ======= ======= =======
+
+All figures in ps.
 
 Against release 1.2, the models of release 1.3 move the latest ``clk_core``
 insertion delay from 290.0 to 301.0 ps at SS and from 192.0 to 194.8 ps at
@@ -257,14 +328,19 @@ sign-off's functional mode at the speed grade's ``clk_core`` period, with
 ``clk_core`` at 1000 ps, for the 1.0 GHz grade of the same layout, and every
 bound of one ``clk_core`` period follows the period in both. The views of
 release 1.3 (run 26) were written before the grades and carry the 1000 ps
-files only. The flow's own ``ELE_SCAN_FREE`` switch plays no
+files only; those of run 37 carry both. The flow's own ``ELE_SCAN_FREE`` switch plays no
 part in it.
 
 The flow counts each port budget from the clock's arrival at a reference
 register near the mean of its registers. The hold step picks that register
 once, on the routed design with both corners loaded, and sign-off and the
 views name it, since registers near the mean tie within thousandths of a
-picosecond and each session would otherwise pick its own. That arrival differs between the
+picosecond and each session would otherwise pick its own. The named
+register is near the mean but not at it, so each budget of its clock is
+widened by the register's distance from the mean at the corner, rounded up
+to the next 0.01 ps and 0.01 ps more: ``-max`` later and ``-min`` earlier.
+In run 37 that is 0.85 ps on ``clk_ring`` and 0.02 ps on ``clk_core`` at FF,
+and it is already in the hand-off SDCs' numbers. That arrival differs between the
 corners by about 110 ps on ``clk_core``, so no single number serves both,
 and each mode comes as an SS and an FF file. Input delays are the budget
 plus the reference pin's late arrival (``-max``) or early arrival
@@ -272,31 +348,37 @@ plus the reference pin's late arrival (``-max``) or early arrival
 numbers of release 1.0 (run 10) gave a hold slack of -61.1 ps at ``score_data`` and ``scan_out``
 instead of 5.8 ps, and a setup slack of 76.3 ps instead of 191.3 ps.
 
-====== ====== ========= ============ ============ ============
-Mode   Corner Clock     Mean (ps)    Late (ps)    Early (ps)
-====== ====== ========= ============ ============ ============
-func   SS     clk_core  300.10       327.13       273.63
-func   SS     clk_ring  132.91       142.35       122.47
-func   FF     clk_core  181.24       196.14       166.73
-func   FF     clk_ring  79.60        85.64        74.52
-shift  SS     clk_core  300.10       327.13       273.63
-shift  SS     clk_ring  132.91       142.35       122.47
-shift  FF     clk_core  181.24       196.14       166.73
-shift  FF     clk_ring  79.60        85.64        74.52
-====== ====== ========= ============ ============ ============
+====== ====== ========= ==================== ==================== ====================
+Mode   Corner Clock     Mean (ps), 1.3 / r37 Late (ps), 1.3 / r37 Early (ps), 1.3 / r37
+====== ====== ========= ==================== ==================== ====================
+func   SS     clk_core  300.10 / 293.96      327.13 / 319.37      273.63 / 268.74
+func   SS     clk_ring  132.91 / 136.14      142.35 / 147.34      122.47 / 122.53
+func   FF     clk_core  181.24 / 177.12      196.14 / 190.89      166.73 / 163.37
+func   FF     clk_ring  79.60 / 81.06        85.64 / 86.83        74.52 / 73.62
+shift  SS     clk_core  300.10 / 293.96      327.13 / 319.37      273.63 / 268.74
+shift  SS     clk_ring  132.91 / 136.14      142.35 / 147.34      122.47 / 122.53
+shift  FF     clk_core  181.24 / 177.12      196.14 / 190.89      166.73 / 163.37
+shift  FF     clk_ring  79.60 / 81.06        85.64 / 86.83        74.52 / 73.62
+====== ====== ========= ==================== ==================== ====================
 
 Read by OpenSTA on ``ele.v`` with the corner's SPEF, each hand-off SDC gives
 the same worst slack as the flow SDC, and leaves no endpoint unconstrained
 that the flow SDC constrains:
 
-====== ====== ================ ================ ================ ================
-Mode   Corner Setup, flow (ps) Setup, hand-off  Hold, flow (ps)  Hold, hand-off
-====== ====== ================ ================ ================ ================
-func   SS     51.433           51.432           22.125           22.125
-func   FF     200.328          200.325          8.172            8.176
-shift  SS     313.906          313.906          22.125           22.125
-shift  FF     652.429          652.429          8.172            8.176
-====== ====== ================ ================ ================ ================
+====== ====== =========== ================ ================ ================ ================
+Views  Period Mode, corner Setup, flow (ps) Setup, hand-off  Hold, flow (ps)  Hold, hand-off
+====== ====== =========== ================ ================ ================ ================
+1.3    1000   func SS     51.433           51.432           22.125           22.125
+1.3    1000   func FF     200.328          200.325          8.172            8.176
+1.3    1000   shift SS    313.906          313.906          22.125           22.125
+1.3    1000   shift FF    652.429          652.429          8.172            8.176
+r37    909    func SS     11.592           11.594           21.729           21.729
+r37    909    func FF     122.510          122.506          6.267            6.269
+r37    909    shift SS    244.155          244.155          21.729           21.729
+r37    909    shift FF    573.239          573.239          6.267            6.269
+r37    1000   func SS     102.592          102.594          21.729           21.729
+r37    1000   func FF     213.510          213.506          6.267            6.269
+====== ====== =========== ================ ================ ================ ================
 
 These sessions read the sequential libraries as the flow and sign-off do,
 with the clock gate's falling arc mended, so that a gate whose test enable
@@ -306,10 +388,11 @@ register behind the gates and takes the same reference registers as
 endpoints behind the gates were untimed in ``shift``, its reference arrival
 was that of the ungated registers alone (293.59 ps at SS against 284.11 ps
 in ``func``), and its figures were not sign-off's. The tables above are from
-the views of release 1.3 (run 26, commit e71e42e): the reference pins'
-arrivals from the comments of the hand-off SDCs, the slacks from ``make
-check-views``. These slacks are read on the views' own SPEF; sign-off reads
-hold at FF at 8.172 ps.
+the views of release 1.3 (run 26, commit e71e42e) and of run 37 (commit
+8d93a88): the reference pins' arrivals from the comments of the hand-off
+SDCs, the slacks from ``make check-views``. These slacks are read on the
+views' own SPEF; sign-off reads hold at FF at 8.172 ps on run 26 and
+6.267 ps on run 37, and setup at SS in ``func`` at 11.592 ps on run 37.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -323,16 +406,17 @@ every arc, so the model is written from a copy without
 
 The clock pins carry the block's insertion delay as ``min_clock_tree_path``
 and ``max_clock_tree_path``. The top balances its clock to these figures,
-rising edge, from the models of release 1.3 (run 26, commit e71e42e):
+rising edge, from the models of release 1.3 (run 26, commit e71e42e) and of
+the 1.1 GHz build (run 37, commit 8d93a88), in ps, the same at both grades:
 
-========= ====== ============== ==============
-Clock     Corner Earliest (ps)  Latest (ps)
-========= ====== ============== ==============
-clk_core  SS     249.3          301.0
-clk_core  FF     151.8          194.8
-clk_ring  SS     105.8          125.6
-clk_ring  FF     66.9           82.0
-========= ====== ============== ==============
+========= ====== ============== ============== ============== ==============
+Clock     Corner Earliest, 1.3  Latest, 1.3    Earliest, r37  Latest, r37
+========= ====== ============== ============== ============== ==============
+clk_core  SS     249.3          301.0          238.9          294.5
+clk_core  FF     151.8          194.8          144.4          188.2
+clk_ring  SS     105.8          125.6          106.3          127.2
+clk_ring  FF     66.9           82.0           67.6           80.3
+========= ====== ============== ============== ============== ==============
 
 Release 1.2's models gave 234.8 to 290.0 ps and 146.1 to 192.0 ps for
 ``clk_core``, and 107.8 to 124.2 ps and 69.2 to 78.5 ps for ``clk_ring``.
@@ -411,7 +495,10 @@ model has its clock-to-output tables moved by up to 20.8 ps
 (``scan_out[1]``, falling), and ``make test-check-views`` passed on its
 views. On release 1.3 (run 26, commit e71e42e) all 697 pass again, the
 largest difference of a model from flat timing 0.59 ps, and ``make
-test-check-views`` passes.
+test-check-views`` passes. On run 37 (commit 8d93a88) all 713 pass, with
+the ``func`` SDCs at 909 and 1000 ps, the largest difference of a model from
+flat timing that the check prints 0.5 ps (it prints 0.1 ps steps), and
+``make test-check-views`` passes.
 On run 7 eleven outputs had missed by up to 14.3 ps, because their last
 buffers sat 60 to 150 um from their pins and ``write_timing_model`` builds
 an output's load table from its driving cell alone. The flow now places each

@@ -337,6 +337,13 @@ the tree is built, and the tree is finished by our own script in four steps:
    voltage. A leaf that is later than the target steps to SLVT.
 
 Port budgets are read again against the finished tree before timing repair.
+They count from the mean clock arrival at the domain's registers. After
+detailed routing the hold step names one register near the mean for each
+clock, and every later session counts from it. Where that register is not
+at the mean, every budget of its clock widens by the distance, ``-max``
+later and ``-min`` earlier, so that none is looser than its limit at any
+corner (``clk_ring``'s nearest register sat 0.84 ps before the mean at FF
+in run 36).
 The budget below allows 25 ps of skew between a launching and a capturing
 register, and on top of it 15 ps of clock variation that the tree does not
 share. The insertion delay of ``clk_core`` is held to 350 ps at SS, which the
@@ -374,7 +381,9 @@ At the 1.1 GHz grade a stage has 909 ps, and the logic budget falls to about
 every register-to-register stage after the clock tree stage. The tile
 inputs, whose 650 ps outside budget leaves 259 ps inside, needed the two
 changes of the clock trees and the shift hold repair below to reach +8.4 ps
-at the tree stage (``runs/grade_trial.rst``).
+at the tree stage (``runs/grade_trial.rst``). At sign-off they are the worst
+paths of the block, +11.6 ps of setup at SS and +6.3 ps of hold at FF (run
+37, ``runs/grade_run_37.rst``).
 
 Floorplan
 ---------

@@ -396,15 +396,26 @@ clock tree. Overflow, DRC and routed figures follow from global routing on.
      - ``grade_trial.rst``
    * - 36
      - f0e0e4d
-     - global routing at 909 ps from an empty build folder
-     - +10.1 (flow's repair, router's parasitics)
+     - sign-off at 909 ps from an empty build folder (resumed at detailed routing)
+     - +11.7 (func, SS), +244.2 (shift, SS)
      - 0
-     - +6.2 (input_data_q[37], flow's repair)
+     - +6.3 (func and shift, FF); +19.3 TT, +21.7 SS
      - 0
-     - 
-     - 
-     - 
-     - ``grade_trial.rst``
+     - 0
+     - 85,667
+     - 11,842
+     - ``grade_trial.rst``, ``grade_run_37.rst``
+   * - 37
+     - 8d93a88
+     - sign-off at 909 ps, from run 36's global route
+     - +11.6 (func, SS), +244.2 (shift, SS); +102.6 (func, SS) read at 1000 ps
+     - 0
+     - +6.3 (func and shift, FF); +19.3 TT, +21.7 SS
+     - 0
+     - 0
+     - 85,667
+     - 11,842
+     - ``grade_run_37.rst``
 
 Figures marked * count every cell on a row, taps included, as the early
 sign-off run or the detailed placer reported them.
@@ -471,6 +482,17 @@ threshold voltage step faster. It passes sign-off, the record included,
 with hold at +8.2 ps at FF, setup at +51.4 ps at SS and the insertion delay
 at 342.7 ps, and every own check and the views pass.
 
+Runs 27 to 35 are the 1.1 GHz grade's trial at the tree stage
+(``grade_trial.rst``). Run 36 built commit f0e0e4d at 909 ps from an empty
+folder on ten threads and went through sign-off, which failed only the
+``sdc`` check (``clk_ring``'s named port budget reference 0.84 ps from the
+mean at FF) and the pending row of setup, which now passed. Run 37 carries
+the fix for the first (commit 8d93a88), routed again from run 36's global
+route database on ten threads, and passes sign-off at 909 ps
+(``SIGNOFF PASS ele: 28 passed``) with setup at +11.6 ps at SS and hold at
++6.3 ps at FF; its sign-off run wrote ``signoff.csv``. The clean-clone
+release check of the grade is still to come.
+
 RTL freeze
 ----------
 
@@ -492,13 +514,14 @@ utilisation gives for the frozen netlist (3:2, scan flops
 and taps counted) is a core of 233.334 x 155.520 um in a die of
 237.654 x 159.840 um, 37,987 um2.
 
-``signoff.csv`` holds the main figures of run 25's second sign-off run, as
-``signoff run signoff/ele.toml --record`` wrote them in run 25's clone (it
-ended ``SIGNOFF PASS``, 28 passed, with ``record`` not applicable as it
-writes the record); the ``record`` check compares later runs with it, and
-run 26's sign-off run passed it (16 of 16). Before
-that it held run 22's figures, which run 25's first sign-off run failed on
+``signoff.csv`` holds the main figures of run 37's sign-off run at 909 ps,
+as ``signoff run signoff/ele.toml --record`` wrote them in run 37's
+checkout (it ended ``SIGNOFF PASS``, 28 passed, with ``record`` not
+applicable as it writes the record); the ``record`` check compares later
+runs with it. Before that it held run 25's figures at 1000 ps, as
+``--record`` wrote them in run 25's clone, which run 26's sign-off run
+passed (16 of 16), and before them run 22's figures, which run 25's first sign-off run failed on
 power and wire length only, and before them run 17's and run 11's.
 ``block_figures.txt`` and ``stall_broadcast.txt`` are written by
-``scripts/figures.py`` from run 26's layout and sign-off parasitics, and
-``layout.png`` is ``make picture`` on run 26's final database.
+``scripts/figures.py`` from run 37's layout and sign-off parasitics, and
+``layout.png`` is ``make picture`` on run 37's final database.

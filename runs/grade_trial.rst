@@ -207,8 +207,9 @@ shift repair, tile inputs +8.4 ps). Global routing ended with no overflow
 stages, ``gen_lane[0].u_lane.normal_x_10``) and ended at +10.1 ps. Its hold
 repair added 544 buffers and stopped at +6.2 ps (``input_data_q[37]``), short
 of its 15 ps margin because setup binds on the tile inputs. The run was
-stopped in detailed routing at the end of the session, so nothing of it after
-global routing is recorded.
+stopped in detailed routing, and later resumed from its global route
+database on the same ten threads; its
+sign-off and the run after it are in ``grade_run_37.rst``.
 
 Tree stage faults found on the way
 ----------------------------------
@@ -229,5 +230,6 @@ Not run
 Runs 27 to 35 stopped at the tree stage: run 28's tile inputs were just
 outside the 5% (-45.5 ps) that the grade allows there, run 29's further
 outside, run 31 rested on a cut that sign-off refuses, and runs 32 to 35 ran
-single steps on earlier trees. Hold after routing, power at 1.1 GHz, the insertion
-delay and the 1000 ps reading of a 909 ps build are not measured yet.
+single steps on earlier trees. Hold after routing, power at 1.1 GHz, the
+insertion delay and the 1000 ps reading of a 909 ps build were measured
+first on runs 36 and 37 (``grade_run_37.rst``).

@@ -7,11 +7,11 @@ frame, sampled, projected through a two-coefficient lens model into the
 128 x 64 tile, and every sample adds a clipped squared distance and an
 orientation penalty to its particle's 24-bit score. The block is one flat hard
 macro on ASAP7 with six SRAM macros and two projection lanes, released at
-1.0 GHz and being closed at 1.1 GHz.
+1.0 GHz and signed off at 1.1 GHz ahead of its release.
 
-![Routed layout of run 26](runs/layout.png)
+![Routed layout of run 37](runs/layout.png)
 
-The routed block of run 26 (release 1.3), drawn by `make picture` from its
+The routed block of run 37 (the 1.1 GHz grade), drawn by `make picture` from its
 final database: the six SRAM macros as pale green blocks (tile banks along
 the north edge, pose buffer north-east, segment buffer south-east), the
 standard cells in grey under the signal and clock routing of M2 to M7, each
@@ -20,136 +20,108 @@ taps, fill and decaps are left out.
 
 ## Status
 
-**Main carries the 1.1 GHz grade, which is not closed.** The `clk_core`
-period is set once, in `design.json` (909 ps), and synthesis, the flow, both
-constraint files and the views read it there. The views also carry
-functional SDCs at 1000 ps for the 1.0 GHz grade of the same layout, and
-`make signoff` also reads the layout at 1000 ps (`make timing-1000`, `make
-power-1000`, which on run 26's database reproduce sign-off's own +51.4 ps
-and 54.901 mW). The four-state reset simulation runs `clk_core` at the
-slower grade, since at 909 ps its samples between `clk_core` edges would
-meet `clk_ring` edges. The tree stage trial of runs 27 to 35
-(`runs/grade_trial.rst`) found a fault in the bridge's crossing bound, which
-ended on registers only and left 13 clock gate enables timed as ordinary
-paths between the two clocks (fixed for both grades), and two faults of the
-tree stage (fixed). The flow's own repair at 909 ps closes every register-
-to-register path after the tree. The `tile_*` inputs were left at -46.0 ps
-(run 28). Two changes bring them to +8.4 ps at the tree stage with no class
-below 0 (run 35, commit f0e0e4d): their clock leaves gather behind a buffer
-of their own, so that wire delay, which hardly changes between the corners,
-gives way to cell delay, and the shift hold repair no longer buys hold on
-the stream inputs' D pins again, free of the functional setup. No 909 ps
-build has been routed or signed off yet, so hold after routing, power at 1.1
-GHz, the insertion delay and the 1000 ps reading are not measured. Run 36, a
-build of f0e0e4d from synthesis, reached global routing with no overflow,
-setup at +10.1 ps and hold at +6.2 ps in the flow's own repair, and was
-stopped in detailed routing at the end of the session. `make signoff` on
-main builds at 909 ps and is not expected to pass yet. `signoff/pending`
-lists setup in `func` at SS.
+**Main carries the 1.1 GHz grade, signed off by run 37 (commit 8d93a88)
+and not yet released.** The `clk_core` period is set once, in `design.json`
+(909 ps), and synthesis, the flow, both constraint files and the views read
+it there. Run 37's sign-off run at 909 ps ended `SIGNOFF PASS ele: 28
+passed` and wrote the record in `runs/signoff.csv` (`--record`), and every
+own check, the views and the hold step's correlation pass on it
+(`runs/grade_run_37.rst`). The same database read at 1000 ps, the 1.0 GHz
+grade, has +102.6 ps of setup at SS, and draws 54.9 mW on the workload at
+1.0 GHz against 58.5 mW at 1.1 GHz. Run 37 took its stages up to global
+routing from run 36 (commit f0e0e4d), since the one change between the two
+commits, the port budget pad below, is not read before the hold step; its
+detailed routing repeated run 36's pass for pass. The clean-clone `make
+release-check` of this grade has not run yet, so **release 1.3 (commit
+e71e42e) stays the released design** until it passes.
 
-Release 1.3 below stays the released design, rebuildable from its commit
-(e71e42e), until a 1.1 GHz build replaces it. Every figure in the rest
-of this section and in the targets table is release 1.3's, at 1000 ps.
+The way to 909 ps is in `runs/grade_trial.rst` (runs 27 to 36) and
+`runs/grade_run_37.rst`. The trial found a fault in the bridge's crossing
+bound, which ended on registers only and left 13 clock gate enables timed as
+ordinary paths between the two clocks (fixed for both grades, design review
+P6), and two faults of the tree stage (fixed). The `tile_*` inputs, 650 ps
+outside and 259 ps inside at 909 ps, went from -46.0 ps to +8.4 ps at the
+tree stage: their clock leaves gather behind a buffer of their own, and the
+shift hold repair no longer buys hold on the stream inputs' D pins again.
+They end at +11.6 ps of setup at SS and +6.3 ps of hold at FF, the worst
+paths of the block on both counts. Run 36's sign-off failed only the `sdc`
+check: `clk_ring`'s named port budget reference sat 0.84 ps before the mean
+arrival at FF, so every ring budget was 0.84 ps short. Commit 8d93a88 widens
+every budget of a named reference's clock by that distance (design review
+P7).
 
-**Release 1.3 is commit e71e42e**, built by run 26
-(`runs/release_run_26.rst`): `make release-check` at that commit, a clean
-clone with every stage from synthesis to the views in one go on twelve
-threads, 3 hours 3 minutes. Each SRAM is clocked through a clock gate of
-its own, enabled in the cycles that read or write it, which takes the
-workload power from 67.3 mW (release 1.2) to **54.9 mW**, under the 57 mW
-target. Its sign-off run passes every check, the record included
-(`SIGNOFF PASS ele: 29 passed`), and so does `signoff run
-signoff/ele.toml --release` in the same clone (29 passed, record 16 of 16).
-`make signoff` ends without an error: every own check and the views pass.
+Release 1.3 (run 26, `runs/release_run_26.rst`), signed off at 1.0 GHz with
+54.9 mW on the workload, stays the released design; the targets table gives
+its figures beside run 37's. Release 1.2 (run 22, commit 9c9ed06) and
+release 1.1 (run 17, commit 38a1a0c) came before it, and release 1.0 (run
+10, commit e524302, not signed off) before them. Each rebuilds from its
+commit with its own commands.
 
-- Timing passes in `func` and `shift` at SS, TT and FF. Setup at SS is
-  +51.4 ps in `func` (`tile_data` inputs into their first registers) and
-  +313.9 ps in `shift`. Hold is +22.1 ps at SS, +16.2 ps at TT and
-  +8.2 ps at FF, above the 6 ps that flat timing at a top may take from a
-  block.
-- The clk_core insertion delay is 342.7 ps at SS, within its 350 ps budget,
-  the register skew 20.0 ps and the unshared clock variation 9.7 ps, within
-  the stage budget.
-- Routing, DRC and LVS pass, and so does the IR drop (1.53%). Our own
-  simulations pass on the final database (scan shift through all sixteen
-  chains, scan capture, reset simulation on three netlists), and so do the
-  SLVT share and the proof of the SRAM clock gates. The views pass their
-  check (`VIEWS CHECK PASS`, 697 items, timing models within 0.59 ps of
-  flat timing), and the hold step's worst endpoints agree with sign-off's
-  (`PASS 80 of 80`).
-- Open: the locked bench no longer sees a read of stale SRAM data, since a
-  gated SRAM model keeps its last word (design review P2). Four mutants
-  survive, listed with their reasons in `signoff/pending`.
+Figures of the 1.1 GHz grade are from run 37 at commit 8d93a88, from its
+sign-off run or our scripts on its final database; the 1.0 GHz column is the
+same database read at 1000 ps (`make timing-1000`, `make power-1000`, run
+37) where it is measured, and release 1.3's own figure (run 26, e71e42e)
+otherwise, marked so. The hold buffer count by class is from the tree stage
+of run 13 (commit 78fc492).
 
-Run 25 (commit 54daf68), the first build of release 1.3, missed two release
-1.2 bars with the tile port's input registers: hold at FF by 0.9 ps and the
-insertion delay by 4.1 ps (`runs/release_run_25.rst`). Commit e71e42e adds
-to the hold step after detailed routing a step that takes the clock leaf
-buffers of registers under 8 ps of hold, or later than 345 ps at SS, one
-threshold voltage step faster; on run 26 it stepped eight leaves.
-
-Release 1.2 (run 22, commit 9c9ed06) was signed off before it and rebuilds
-from its commit with its own commands (`runs/release_run_22.rst`); it draws
-67.3 mW on the workload and leaves +10.7 ps of hold at FF. Release 1.1 (run
-17, commit 38a1a0c) and release 1.0 (run 10, commit e524302, not signed
-off) came before. Every figure below is from run 26 at commit e71e42e, from
-its sign-off run or from our scripts on its final database, except the hold
-buffer count by class at the tree stage (run 13, commit 78fc492).
-
-| Target | Specification | Measured | Run, commit |
-| --- | --- | --- | --- |
-| Power on the workload (`power_mw`, SRAMs at 3 mW each included) | at most 57.0 mW | 54.9 mW (release 1.2: 67.3 mW) | sign-off, run 26, e71e42e |
-| Sustained scoring rate (`FIGURE samples_per_cycle`, workload run) | at least 1.6 samples a cycle | 1.95 | sign-off goals, run 26, e71e42e |
-| clk_core setup at SS, func | +41 ps or more | +51.4 ps (FF +200.3, TT +150.6) | sign-off, run 26, e71e42e |
-| Setup at SS, shift | 0 or more | +313.9 ps | sign-off, run 26, e71e42e |
-| Hold, every mode and corner | 0 or more | +8.2 ps worst (func and shift at FF, `scan_in[9]`) | sign-off, run 26, e71e42e |
-| Hold margin left for flat timing at a top | +6 ps or more, every mode and corner | +8.2 ps at FF, +16.2 ps at TT, +22.1 ps at SS, in both modes (release 1.2: +10.7 ps at FF; run 25: +5.1 ps) | sign-off, run 26, e71e42e |
-| Post-route hold step against sign-off | worst 20 endpoints of each mode within 1 ps | 80 of 80, with the port budget reference picked once (release 1.2: 77 of 80, from another register picked in each session) | `scripts/hold_step_correlation.py`, run 26, e71e42e |
-| FF timing model's clock-to-output against flat timing's earliest | within 5 ps | within 0.59 ps | `make check-views`, run 26, e71e42e |
-| Clock slew | sign-off limit | 29.4 ps worst | sign-off, run 26, e71e42e |
-| Signal slew, capacitance | Liberty and SDC limits | pass (electrical 13 of 13) | sign-off, run 26, e71e42e |
-| Port budgets, constraints, crossings | sign-off | pass (port skew 19.8 ps) | sign-off, run 26, e71e42e |
-| DRC, LVS, routing | sign-off | pass: 0 router violations, 0 DRC markers judged, LVS traced to the cells' pins (the platform has no LVS deck) | sign-off, run 26, e71e42e |
-| Static IR drop | 3% per rail | 1.53% worst, fed at the landing points | sign-off, run 26, e71e42e |
-| Equivalence, RTL match | sign-off | pass | sign-off, run 26, e71e42e |
-| Gate-level simulation | every run on both netlists | pass, 22 of 22 | sign-off, run 26, e71e42e |
-| Bench, coverage, mutants | 90% lines and branches, mutant bars | 100% lines, 99.6% branches; 28 of 30 and 18 of 20 caught | sign-off, run 26, e71e42e |
-| SRAM clock gates | each SRAM clocked exactly when enabled or in reset | proven on the RTL, 6 of 6 (`MACRO CLOCK CHECK PASS`) | `make macro-clock-check`, run 26, e71e42e |
-| Cells | about 50,000 (ceiling 100,000) | 77,880 synthesised, 85,355 placed | sign-off, run 26, e71e42e |
-| Outline | 3:2, 54% at the floorplan, die at most 37,987 um2 | die 237.654 x 159.840 um, 37,987 um2; 56.6% after routing | sign-off, run 26, e71e42e |
-| Hold buffers at the tree stage | by class | 4,442: 1,566 scan links, 2,312 functional, 564 ports (run 7: 12,143) | `scripts/clock_tree_report.tcl`, run 13, 78fc492 |
-| SLVT share | at most 32% of cells | 7.31% | `scripts/figures.py`, run 26, e71e42e |
-| clk_core insertion delay | 350 ps at SS | 342.7 ps (release 1.2: 330.5 ps; run 25: 354.1 ps) | `scripts/figures.py`, run 26, e71e42e |
-| clk_core skew between registers, no derates | 25 ps (stage budget) | 20.0 ps at SS, 15.3 ps at FF (release 1.2: 34.3 ps at SS) | `scripts/figures.py`, run 26, e71e42e |
-| clk_core clock variation the tree does not share | 15 ps (stage budget) | 9.7 ps at SS, 6.0 ps at FF (release 1.2: 28.2 ps at SS) | `scripts/figures.py`, run 26, e71e42e |
-| Stall nets, flat timing | figure | +60 ps at SS (+490 at FF), 6,712 flops and the segment buffer's gate reached | `runs/stall_broadcast.txt`, run 26, e71e42e |
-| Broadcast nets (start point, step, lens and intrinsic constants), flat timing | figure | +146 ps at SS (+507 at FF), 538 flops reached | `runs/stall_broadcast.txt`, run 26, e71e42e |
-| Scan shift, all sixteen chains | pass | pass, 8,507 scan flops | `scripts/scan_shift.py`, run 26, e71e42e |
-| Scan capture with stall and enable faults | faults detected | pass | `scripts/scan_capture.py`, run 26, e71e42e |
-| No unknown control output after reset | pass | pass on RTL, synthesised and final netlists | `scripts/reset_xsim.py`, run 26, e71e42e |
-| Hand-off views against the database and flat timing | pass | `VIEWS CHECK PASS`, 697 items; timing models within 0.59 ps of flat timing; `TEST PASS` | `make check-views`, run 26, e71e42e |
+| Target | Specification | 1.1 GHz grade (909 ps): run 37, 8d93a88 | 1.0 GHz grade (1000 ps) | Source |
+| --- | --- | --- | --- | --- |
+| Power on the workload (`power_mw`, SRAMs at 3 mW each included) | 1.1 GHz: at most 61.0 mW; 1.0 GHz: at most 57.0 mW | 58.5 mW | run 37 at 1000 ps: 54.9 mW (a workload run of its own); release 1.3: 54.9 mW | sign-off; `make power-1000` |
+| Sustained scoring rate (`FIGURE samples_per_cycle`, workload run) | at least 1.6 samples a cycle | 1.95 | 1.95 (release 1.3) | sign-off goals |
+| clk_core setup at SS, func | 1.1 GHz: 0 or more; 1.0 GHz: +91 ps or more (release 1.3: +41) | +11.6 ps (TT +84.7, FF +122.5) | run 37 at 1000 ps: +102.6 ps; release 1.3: +51.4 ps | sign-off; `make timing-1000` |
+| Setup at SS, shift | 0 or more | +244.2 ps | release 1.3: +313.9 ps | sign-off |
+| Hold, every mode and corner | 0 or more | +6.3 ps worst (func and shift at FF, `tile_data[31]`) | same layout; release 1.3: +8.2 ps | sign-off |
+| Hold margin left for flat timing at a top | +6 ps or more, every mode and corner | +6.3 ps at FF, +19.3 ps at TT, +21.7 ps at SS, in both modes | same layout; release 1.3: +8.2 / +16.2 / +22.1 ps | sign-off |
+| Post-route hold step against sign-off | worst 20 endpoints of each mode within 1 ps | 80 of 80 | release 1.3: 80 of 80 | `scripts/hold_step_correlation.py` |
+| FF timing model's clock-to-output against flat timing's earliest | within 5 ps | within 0.5 ps as the check prints it | release 1.3: within 0.59 ps | `make check-views` |
+| Clock slew | sign-off limit | 28.3 ps worst | release 1.3: 29.4 ps | sign-off |
+| Signal slew, capacitance | Liberty and SDC limits | pass (electrical 13 of 13; worst slew 311.5 ps against 320 ps at SS) | release 1.3: pass | sign-off |
+| Port budgets, constraints, crossings | sign-off | pass (sdc 21 of 21, port skew 20.0 ps) | release 1.3: pass (port skew 19.8 ps) | sign-off |
+| DRC, LVS, routing | sign-off | pass: 0 router violations, 0 DRC markers judged, LVS traced to the cells' pins (the platform has no LVS deck) | release 1.3: pass | sign-off |
+| Static IR drop | 3% per rail | 1.70% worst, fed at the landing points | release 1.3: 1.53% | sign-off |
+| Equivalence, RTL match | sign-off | pass | release 1.3: pass | sign-off |
+| Gate-level simulation | every run on both netlists | pass, 22 of 22 | release 1.3: pass, 22 of 22 | sign-off |
+| Bench, coverage, mutants | 90% lines and branches, mutant bars | 100% lines, 99.6% branches; 28 of 30 and 18 of 20 caught | same RTL and bench | sign-off |
+| SRAM clock gates | each SRAM clocked exactly when enabled or in reset | proven on the RTL, 6 of 6 (`MACRO CLOCK CHECK PASS`) | same RTL | `make macro-clock-check` |
+| Cells | about 50,000 (ceiling 100,000) | 77,880 synthesised, 85,667 placed | release 1.3: 77,880 and 85,355 | sign-off, `scripts/figures.py` |
+| Outline | 3:2, 54% at the floorplan, die at most 37,987 um2 | die 237.654 x 159.840 um, 37,987 um2; 56.65% after routing | same outline | sign-off, `scripts/figures.py` |
+| Hold buffers at the tree stage | by class | not broken out for run 37 (5,179 in run 36's tree stage) | run 13: 4,442 (1,566 scan links, 2,312 functional, 564 ports) | `scripts/clock_tree_report.tcl` |
+| SLVT share | at most 32% of cells | 7.30% | release 1.3: 7.31% | `scripts/figures.py` |
+| clk_core insertion delay | 350 ps at SS | 337.6 ps | same layout; release 1.3: 342.7 ps | `scripts/figures.py` |
+| clk_core skew between registers, no derates | 25 ps (stage budget) | 23.1 ps at SS, 23.2 ps at FF | same layout; release 1.3: 20.0 ps at SS | `scripts/figures.py` |
+| clk_core clock variation the tree does not share | 15 ps (stage budget) | 7.3 ps at SS, 4.9 ps at FF | same layout; release 1.3: 9.7 ps at SS | `scripts/figures.py` |
+| Stall nets, flat timing | figure | +73 ps at SS (+434 at FF), 6,712 flops reached | release 1.3: +60 ps at SS | `runs/stall_broadcast.txt` |
+| Broadcast nets (start point, step, lens and intrinsic constants), flat timing | figure | +80 ps at SS (+313 at FF), 538 flops reached | release 1.3: +146 ps at SS | `runs/stall_broadcast.txt` |
+| Scan shift, all sixteen chains | pass | pass, 8,507 scan flops | release 1.3: pass | `scripts/scan_shift.py` |
+| Scan capture with stall and enable faults | faults detected | pass | release 1.3: pass | `scripts/scan_capture.py` |
+| No unknown control output after reset | pass | pass on RTL, synthesised and final netlists, `clk_core` at 1000 ps | release 1.3: pass | `scripts/reset_xsim.py` |
+| Hand-off views against the database and flat timing | pass | `VIEWS CHECK PASS`, 713 items, `func` SDCs at 909 and 1000 ps; `TEST PASS` | release 1.3: 697 items, 1000 ps only | `make check-views` |
 
 Closed: specification, interface and integration notes; reference model and
 cases; the RTL (frozen at 37b28bf, two changes since, the last the SRAM
 clock gates at 30d985c); the testbench (locked as released in 1.2);
-constraints for both modes, with the port budget reference picked once; the
+constraints for both modes, with the port budget reference picked once and
+its distance from the mean allowed for; the speed grade as one setting; the
 flow to GDS with our own scan stitching and reordering, clock tree
 balancing, shift hold repair, post-route hold step and power grid scripts;
-the supply landing pattern; the workload power target; the register skew
-and unshared clock variation against the stage budget (run 25, again in run
-26); the hold margin for flat timing at a top and the clk_core insertion
-delay (run 26); the clock slew, the frozen outline, gate-level simulation of
-the final netlist; the view writers and their check; the scan capture
-simulation (design review S3); our own checks, each seen to fail once on a
-bad input.
+the supply landing pattern; the workload power targets of both grades; the
+register skew and unshared clock variation against the stage budget; the
+hold margin for flat timing at a top and the clk_core insertion delay; the
+clock slew, the frozen outline, gate-level simulation of the final netlist;
+the view writers and their check; the scan capture simulation (design
+review S3); our own checks, each seen to fail once on a bad input. At
+909 ps all of these hold on run 37.
 
-Open (`signoff/pending`): four mutants that survive the bench without
-changing any port, with their reasons. Open outside it: the locked bench's
-blindness to a read of stale SRAM data (design review P2). The detailed
-router does not repeat a run exactly (runs 25 and 26 from one placement and
-tree: 17,331 and 17,300 violations after the first pass); the tree builder
-does, on one placement at 1, 4 and 12 threads (`runs/gating_run_23.rst`),
-and runs 25 and 26 wrote the same tree.
+Open: the clean-clone `make release-check` of the 1.1 GHz grade, which
+makes it release 1.4. In `signoff/pending`: four mutants that survive the
+bench without changing any port, with their reasons. Open outside it: the
+locked bench's blindness to a read of stale SRAM data (design review P2).
+Run 37's margins are thin where the tile inputs sit: +6.3 ps of hold at FF
+against the 6 ps bar and 23.1 ps of skew against 25 ps. The detailed router
+repeats a run at a fixed thread count from one global route (runs 36 and
+37), but runs 25 and 26 from one placement and tree differed after the first
+pass (17,331 and 17,300 violations); the tree builder repeats, on one
+placement at 1, 4 and 12 threads (`runs/gating_run_23.rst`).
 
 ## Hand-off views
 
@@ -203,8 +175,11 @@ which runs the flow to GDS (`make finish`; after detailed routing,
 a session of its own), then `signoff run signoff/ele.toml`, then our own
 checks (`make own-checks`), then the views (`make views`, `make
 check-views`, and `make test-check-views`, which sees the check fail on bad
-timing models), and last `make hold-step-correlation`, which holds the hold
-step's worst endpoints against the sign-off run's slack. Our own checks are the scan shift
+timing models), then `make hold-step-correlation`, which holds the hold
+step's worst endpoints against the sign-off run's slack, and last the 1.0 GHz
+reading of the same database: `make timing-1000` (setup by class at 1000 ps
+with the sign-off run's parasitics) and `make power-1000` (sign-off's power
+check alone, on a workload run of its own at 1000 ps). Our own checks are the scan shift
 simulation through all sixteen chains (`scripts/scan_shift.py`), the scan
 capture simulation with stall and clock gate enable faults
 (`scripts/scan_capture.py`), the four-state reset simulation in Icarus on the
@@ -218,7 +193,7 @@ run's workload power by class, unit and clock gate, and `make shift-power`
 estimates the power in scan shift.
 Every step runs even after one fails, and the target fails if any did. `make
 release-check` does the same in a clean clone beside this checkout, with its
-build folder under `/var/cache`; it took 3 hours 3 minutes on twelve threads in run 17, 2 hours 45 minutes in run 22 (release 1.2), 2 hours 49 minutes in run 25 and 3 hours 3 minutes in run 26 (release 1.3), views included. To rebuild a release, check out its commit (release 1.3: e71e42e; release 1.2: 9c9ed06; release 1.1: 38a1a0c) and run `make release-check NUM_CORES=12`; at a fixed thread count the flow repeats every stage metric and cell place up to global routing, and closely, not exactly, after it. Other targets: `make synth`,
+build folder under `/var/cache`; it took 3 hours 3 minutes on twelve threads in run 17, 2 hours 45 minutes in run 22 (release 1.2), 2 hours 49 minutes in run 25 and 3 hours 3 minutes in run 26 (release 1.3), views included. To rebuild a release, check out its commit (release 1.3: e71e42e; release 1.2: 9c9ed06; release 1.1: 38a1a0c) and run `make release-check NUM_CORES=12`; at a fixed thread count the flow repeats every stage metric and cell place up to global routing, and closely, not exactly, after it. The record in `runs/signoff.csv` is run 37's, made on ten threads, so the release check of the 1.1 GHz grade runs at `NUM_CORES=10`; run 37's detailed routing repeated run 36's pass for pass from one global route database at that count. Other targets: `make synth`,
 `floorplan`, `place`, `cts` (the tree stage, then hold repair in `shift`),
 `grt`, `route`, `cases` (regenerates `tests/cases/`), `picture`. The build
 folder is `build/`.

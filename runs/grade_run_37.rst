@@ -70,7 +70,10 @@ to 23:55::
 Every other check passed as well (lock, placement, size, structure, design,
 grid, bench, equiv, macros, crossings, parasitics, electrical, coverage,
 corners, mutants, lvs, exceptions, constrained, routing, drc, gatesim,
-rtl). ``runs/signoff.csv`` is this run's record.
+rtl). ``runs/signoff.csv`` is this run's record. Committed at 9b2c462,
+it was read back by ``signoff run signoff/ele.toml --release`` in the same
+checkout with an output folder of its own, which ended ``SIGNOFF PASS ele:
+29 passed`` with ``record`` 16 of 16 (00:43 to 01:22, beside a CI run).
 
 Hold step
 ---------

@@ -60,17 +60,18 @@ requirements and insertion delays below are properties of the layout and
 are the same numbers at both grades; the top checks them against its own
 period. ``clk_ring`` stays at 4 ns in both.
 
-Release 1.3 (run 26, commit e71e42e) is signed off at 1.0 GHz only. The
-1.1 GHz build, run 37 (commit 8d93a88, ``runs/grade_run_37.rst``), passes
-sign-off at 909 ps with setup at SS +11.6 ps in ``func``, and read at
-1000 ps its setup at SS is +102.6 ps. Its clean-clone release check has not
-run yet, so it is not released; its figures below stand beside release
-1.3's for the top's planning. Against release 1.3 it changes the layout (a
-new build at 909 ps), the constraints (the crossing bound ends on every
-endpoint of the capturing clock, so the configuration registers' clock gate
-enables carry it; a named reference register widens the budgets by its
-distance from the mean), and the views (``func`` SDCs at 909 and at
-1000 ps). The RTL and the ports are unchanged.
+Release 1.4 (commit 133de77) is the 1.1 GHz grade. Run 37 (commit 8d93a88,
+``runs/grade_run_37.rst``) signed it off at 909 ps with setup at SS
++11.6 ps in ``func``, and read at 1000 ps its setup at SS is +102.6 ps. Run
+38 (``runs/release_run_38.rst``) built release 1.4 again from a clean clone
+and repeated run 37 in every stage and every figure, the views included, so
+the figures marked r37 below are release 1.4's. Release 1.3 (run 26, commit
+e71e42e) is signed off at 1.0 GHz only. Against release 1.3, release 1.4
+changes the layout (a new build at 909 ps), the constraints (the crossing
+bound ends on every endpoint of the capturing clock, so the configuration
+registers' clock gate enables carry it; a named reference register widens
+the budgets by its distance from the mean), and the views (``func`` SDCs at
+909 and at 1000 ps). The RTL and the ports are unchanged.
 
 Hold margin inside the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -81,7 +82,7 @@ and corner. The table gives the worst hold slack of the block's sign-off
 (register and input paths; outputs are judged at the top's receivers):
 
 ====== ====== ===================== ===================== ===================== =====================
-Mode   Corner Release 1.1 (run 17)  Release 1.2 (run 22)  Release 1.3 (run 26)  1.1 GHz build (run 37)
+Mode   Corner Release 1.1 (run 17)  Release 1.2 (run 22)  Release 1.3 (run 26)  Release 1.4 (run 37)
 ====== ====== ===================== ===================== ===================== =====================
 func   SS     +25.5 ps              +31.7 ps              +22.1 ps              +21.7 ps
 func   TT     +20.1 ps              +21.9 ps              +16.2 ps              +19.3 ps
@@ -91,7 +92,7 @@ shift  TT     +14.4 ps              +21.9 ps              +16.2 ps              
 shift  FF     +3.2 ps               +10.7 ps              +8.2 ps               +6.3 ps
 ====== ====== ===================== ===================== ===================== =====================
 
-Run 37, the 1.1 GHz build, leaves at least 6.3 ps everywhere, 0.3 ps above
+Release 1.4 (run 37) leaves at least 6.3 ps everywhere, 0.3 ps above
 the margin; its worst paths at FF are ``tile_data`` inputs into their first
 registers (``tile_data[31]`` at 6.27 ps, ``tile_data[126]`` at 7.0 ps), whose
 setup at SS binds at the same time (+11.6 ps). A top that times it flat
@@ -106,7 +107,7 @@ FF are the load and tile input ports into their first registers
 that release flat should expect a hold miss there unless its own reset path
 adds delay.
 
-Against release 1.3, the models of the 1.1 GHz build (run 37) move the
+Against release 1.3, the models of release 1.4 (run 37) move the
 latest ``clk_core`` insertion delay from 301.0 to 294.5 ps at SS and from
 194.8 to 188.2 ps at FF, and the earliest from 249.3 to 238.9 ps at SS and
 from 151.8 to 144.4 ps at FF. The table gives the worst requirement of each
@@ -407,7 +408,7 @@ every arc, so the model is written from a copy without
 The clock pins carry the block's insertion delay as ``min_clock_tree_path``
 and ``max_clock_tree_path``. The top balances its clock to these figures,
 rising edge, from the models of release 1.3 (run 26, commit e71e42e) and of
-the 1.1 GHz build (run 37, commit 8d93a88), in ps, the same at both grades:
+release 1.4 (run 37, commit 8d93a88), in ps, the same at both grades:
 
 ========= ====== ============== ============== ============== ==============
 Clock     Corner Earliest, 1.3  Latest, 1.3    Earliest, r37  Latest, r37

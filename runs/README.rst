@@ -416,6 +416,17 @@ clock tree. Overflow, DRC and routed figures follow from global routing on.
      - 85,667
      - 11,842
      - ``grade_run_37.rst``
+   * - 38
+     - 133de77
+     - release 1.4: clean checkout to GDS, sign-off and views (``make release-check``) on ten threads; ``SIGNOFF PASS``, record 16 of 16
+     - +11.6 (func, SS), +244.2 (shift, SS); +102.6 (func, SS) read at 1000 ps
+     - 0
+     - +6.3 (func and shift, FF); +19.3 TT, +21.7 SS
+     - 0
+     - 0
+     - 85,667
+     - 11,842
+     - ``release_run_38.rst``
 
 Figures marked * count every cell on a row, taps included, as the early
 sign-off run or the detailed placer reported them.
@@ -490,8 +501,11 @@ mean at FF) and the pending row of setup, which now passed. Run 37 carries
 the fix for the first (commit 8d93a88), routed again from run 36's global
 route database on ten threads, and passes sign-off at 909 ps
 (``SIGNOFF PASS ele: 28 passed``) with setup at +11.6 ps at SS and hold at
-+6.3 ps at FF; its sign-off run wrote ``signoff.csv``. The clean-clone
-release check of the grade is still to come.
++6.3 ps at FF; its sign-off run wrote ``signoff.csv``. Run 38 is release
+1.4: ``make release-check`` at commit 133de77 on ten threads, every stage
+from an empty folder. It repeated run 37 stage by stage, detailed routing
+pass for pass, and passes sign-off with every figure of the record equal to
+run 37's.
 
 RTL freeze
 ----------
@@ -523,5 +537,6 @@ runs with it. Before that it held run 25's figures at 1000 ps, as
 passed (16 of 16), and before them run 22's figures, which run 25's first sign-off run failed on
 power and wire length only, and before them run 17's and run 11's.
 ``block_figures.txt`` and ``stall_broadcast.txt`` are written by
-``scripts/figures.py`` from run 37's layout and sign-off parasitics, and
-``layout.png`` is ``make picture`` on run 37's final database.
+``scripts/figures.py`` from run 37's layout and sign-off parasitics, which
+run 38 repeated, and ``layout.png`` is ``make picture`` on run 38's final
+database, the same file as run 37's.

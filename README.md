@@ -7,12 +7,12 @@ frame, sampled, projected through a two-coefficient lens model into the
 128 x 64 tile, and every sample adds a clipped squared distance and an
 orientation penalty to its particle's 24-bit score. The block is one flat hard
 macro on ASAP7 with six SRAM macros and two projection lanes, released at
-1.0 GHz and signed off at 1.1 GHz ahead of its release.
+1.1 GHz (release 1.4) and read at 1.0 GHz on the same layout.
 
-![Routed layout of run 37](runs/layout.png)
+![Routed layout of release 1.4, run 38](runs/layout.png)
 
-The routed block of run 37 (the 1.1 GHz grade), drawn by `make picture` from its
-final database: the six SRAM macros as pale green blocks (tile banks along
+The routed block of release 1.4 (run 38), drawn by `make picture` from its
+final database, the same picture as run 37's to the byte: the six SRAM macros as pale green blocks (tile banks along
 the north edge, pose buffer north-east, segment buffer south-east), the
 standard cells in grey under the signal and clock routing of M2 to M7, each
 layer in its own colour, and the pins on the edges. Supply rails and straps,
@@ -20,22 +20,17 @@ taps, fill and decaps are left out.
 
 ## Status
 
-**Main carries the 1.1 GHz grade, signed off by run 37 (commit 8d93a88)
-and not yet released.** The `clk_core` period is set once, in `design.json`
-(909 ps), and synthesis, the flow, both constraint files and the views read
-it there. Run 37's sign-off run at 909 ps ended `SIGNOFF PASS ele: 28
-passed` and wrote the record in `runs/signoff.csv` (`--record`); read back
-with `--release` in the same checkout it ended `SIGNOFF PASS ele: 29 passed`,
-record 16 of 16. Every
-own check, the views and the hold step's correlation pass on it
-(`runs/grade_run_37.rst`). The same database read at 1000 ps, the 1.0 GHz
-grade, has +102.6 ps of setup at SS, and draws 54.9 mW on the workload at
-1.0 GHz against 58.5 mW at 1.1 GHz. Run 37 took its stages up to global
-routing from run 36 (commit f0e0e4d), since the one change between the two
-commits, the port budget pad below, is not read before the hold step; its
-detailed routing repeated run 36's pass for pass. The clean-clone `make
-release-check` of this grade has not run yet, so **release 1.3 (commit
-e71e42e) stays the released design** until it passes.
+**Release 1.4 is the 1.1 GHz grade, commit 133de77, built by run 38 from
+a clean clone (`make release-check NUM_CORES=10`, `runs/release_run_38.rst`).**
+The `clk_core` period is set once, in `design.json` (909 ps), and synthesis,
+the flow, both constraint files and the views read it there. Run 38's
+sign-off run at 909 ps ended `SIGNOFF PASS ele: 29 passed`, its record
+check 16 of 16 against `runs/signoff.csv`, which run 37 wrote; every own
+check, the views and the hold step's correlation pass on it. Every stage
+repeated run 37 (commit 8d93a88, whose design, constraints and flow release
+1.4 carries), so the figures below are the same in both runs. The same
+database read at 1000 ps, the 1.0 GHz grade, has +102.6 ps of setup at SS,
+and draws 54.9 mW on the workload at 1.0 GHz against 58.5 mW at 1.1 GHz.
 
 The way to 909 ps is in `runs/grade_trial.rst` (runs 27 to 36) and
 `runs/grade_run_37.rst`. The trial found a fault in the bridge's crossing
@@ -52,25 +47,25 @@ arrival at FF, so every ring budget was 0.84 ps short. Commit 8d93a88 widens
 every budget of a named reference's clock by that distance (design review
 P7).
 
-Release 1.3 (run 26, `runs/release_run_26.rst`), signed off at 1.0 GHz with
-54.9 mW on the workload, stays the released design; the targets table gives
-its figures beside run 37's. Release 1.2 (run 22, commit 9c9ed06) and
-release 1.1 (run 17, commit 38a1a0c) came before it, and release 1.0 (run
-10, commit e524302, not signed off) before them. Each rebuilds from its
-commit with its own commands.
+Release 1.3 (run 26, commit e71e42e, `runs/release_run_26.rst`), signed off
+at 1.0 GHz only with 54.9 mW on the workload, came before it; the targets
+table gives its figures beside release 1.4's. Release 1.2 (run 22, commit
+9c9ed06) and release 1.1 (run 17, commit 38a1a0c) came before that, and
+release 1.0 (run 10, commit e524302, not signed off) before them. Each
+rebuilds from its commit with its own commands.
 
-Figures of the 1.1 GHz grade are from run 37 at commit 8d93a88, from its
-sign-off run or our scripts on its final database; the 1.0 GHz column is the
-same database read at 1000 ps (`make timing-1000`, `make power-1000`, run
-37) where it is measured, and release 1.3's own figure (run 26, e71e42e)
-otherwise, marked so. The hold buffer count by class is from the tree stage
+Figures of the 1.1 GHz grade are from run 38, release 1.4 at commit
+133de77, from its sign-off run or our scripts on its final database, and
+equal run 37's; the 1.0 GHz column is the same database read at 1000 ps
+(`make timing-1000`, `make power-1000`, run 38) where it is measured, and
+release 1.3's own figure (run 26, e71e42e) otherwise, marked so. The hold buffer count by class is from the tree stage
 of run 13 (commit 78fc492).
 
-| Target | Specification | 1.1 GHz grade (909 ps): run 37, 8d93a88 | 1.0 GHz grade (1000 ps) | Source |
+| Target | Specification | 1.1 GHz grade (909 ps): release 1.4, run 38, 133de77 | 1.0 GHz grade (1000 ps) | Source |
 | --- | --- | --- | --- | --- |
-| Power on the workload (`power_mw`, SRAMs at 3 mW each included) | 1.1 GHz: at most 61.0 mW; 1.0 GHz: at most 57.0 mW | 58.5 mW | run 37 at 1000 ps: 54.9 mW (a workload run of its own); release 1.3: 54.9 mW | sign-off; `make power-1000` |
+| Power on the workload (`power_mw`, SRAMs at 3 mW each included) | 1.1 GHz: at most 61.0 mW; 1.0 GHz: at most 57.0 mW | 58.5 mW | run 38 at 1000 ps: 54.9 mW (a workload run of its own); release 1.3: 54.9 mW | sign-off; `make power-1000` |
 | Sustained scoring rate (`FIGURE samples_per_cycle`, workload run) | at least 1.6 samples a cycle | 1.95 | 1.95 (release 1.3) | sign-off goals |
-| clk_core setup at SS, func | 1.1 GHz: 0 or more; 1.0 GHz: +91 ps or more (release 1.3: +41) | +11.6 ps (TT +84.7, FF +122.5) | run 37 at 1000 ps: +102.6 ps; release 1.3: +51.4 ps | sign-off; `make timing-1000` |
+| clk_core setup at SS, func | 1.1 GHz: 0 or more; 1.0 GHz: +91 ps or more (release 1.3: +41) | +11.6 ps (TT +84.7, FF +122.5) | run 38 at 1000 ps: +102.6 ps; release 1.3: +51.4 ps | sign-off; `make timing-1000` |
 | Setup at SS, shift | 0 or more | +244.2 ps | release 1.3: +313.9 ps | sign-off |
 | Hold, every mode and corner | 0 or more | +6.3 ps worst (func and shift at FF, `tile_data[31]`) | same layout; release 1.3: +8.2 ps | sign-off |
 | Hold margin left for flat timing at a top | +6 ps or more, every mode and corner | +6.3 ps at FF, +19.3 ps at TT, +21.7 ps at SS, in both modes | same layout; release 1.3: +8.2 / +16.2 / +22.1 ps | sign-off |
@@ -87,7 +82,7 @@ of run 13 (commit 78fc492).
 | SRAM clock gates | each SRAM clocked exactly when enabled or in reset | proven on the RTL, 6 of 6 (`MACRO CLOCK CHECK PASS`) | same RTL | `make macro-clock-check` |
 | Cells | about 50,000 (ceiling 100,000) | 77,880 synthesised, 85,667 placed | release 1.3: 77,880 and 85,355 | sign-off, `scripts/figures.py` |
 | Outline | 3:2, 54% at the floorplan, die at most 37,987 um2 | die 237.654 x 159.840 um, 37,987 um2; 56.65% after routing | same outline | sign-off, `scripts/figures.py` |
-| Hold buffers at the tree stage | by class | not broken out for run 37 (5,179 in run 36's tree stage) | run 13: 4,442 (1,566 scan links, 2,312 functional, 564 ports) | `scripts/clock_tree_report.tcl` |
+| Hold buffers at the tree stage | by class | not broken out for release 1.4 (5,179 in run 36's tree stage) | run 13: 4,442 (1,566 scan links, 2,312 functional, 564 ports) | `scripts/clock_tree_report.tcl` |
 | SLVT share | at most 32% of cells | 7.30% | release 1.3: 7.31% | `scripts/figures.py` |
 | clk_core insertion delay | 350 ps at SS | 337.6 ps | same layout; release 1.3: 342.7 ps | `scripts/figures.py` |
 | clk_core skew between registers, no derates | 25 ps (stage budget) | 23.1 ps at SS, 23.2 ps at FF | same layout; release 1.3: 20.0 ps at SS | `scripts/figures.py` |
@@ -111,17 +106,17 @@ register skew and unshared clock variation against the stage budget; the
 hold margin for flat timing at a top and the clk_core insertion delay; the
 clock slew, the frozen outline, gate-level simulation of the final netlist;
 the view writers and their check; the scan capture simulation (design
-review S3); our own checks, each seen to fail once on a bad input. At
-909 ps all of these hold on run 37.
+review S3); our own checks, each seen to fail once on a bad input; the
+1.1 GHz grade's clean-clone release check (release 1.4, run 38). At 909 ps
+all of these hold on run 38.
 
-Open: the clean-clone `make release-check` of the 1.1 GHz grade, which
-makes it release 1.4. In `signoff/pending`: four mutants that survive the
-bench without changing any port, with their reasons. Open outside it: the
-locked bench's blindness to a read of stale SRAM data (design review P2).
-Run 37's margins are thin where the tile inputs sit: +6.3 ps of hold at FF
-against the 6 ps bar and 23.1 ps of skew against 25 ps. The detailed router
-repeats a run at a fixed thread count from one global route (runs 36 and
-37), but runs 25 and 26 from one placement and tree differed after the first
+Open: in `signoff/pending`, four mutants that survive the bench without
+changing any port, with their reasons. Open outside it: the locked bench's
+blindness to a read of stale SRAM data (design review P2). Release 1.4's
+margins are thin where the tile inputs sit: +6.3 ps of hold at FF against
+the 6 ps bar and 23.1 ps of skew against 25 ps. The detailed router repeats
+a run at a fixed thread count from one global route (runs 36, 37 and 38),
+but runs 25 and 26 from one placement and tree differed after the first
 pass (17,331 and 17,300 violations); the tree builder repeats, on one
 placement at 1, 4 and 12 threads (`runs/gating_run_23.rst`).
 
@@ -195,7 +190,7 @@ run's workload power by class, unit and clock gate, and `make shift-power`
 estimates the power in scan shift.
 Every step runs even after one fails, and the target fails if any did. `make
 release-check` does the same in a clean clone beside this checkout, with its
-build folder under `/var/cache`; it took 3 hours 3 minutes on twelve threads in run 17, 2 hours 45 minutes in run 22 (release 1.2), 2 hours 49 minutes in run 25 and 3 hours 3 minutes in run 26 (release 1.3), views included. To rebuild a release, check out its commit (release 1.3: e71e42e; release 1.2: 9c9ed06; release 1.1: 38a1a0c) and run `make release-check NUM_CORES=12`; at a fixed thread count the flow repeats every stage metric and cell place up to global routing, and closely, not exactly, after it. The record in `runs/signoff.csv` is run 37's, made on ten threads, so the release check of the 1.1 GHz grade runs at `NUM_CORES=10`; run 37's detailed routing repeated run 36's pass for pass from one global route database at that count. Other targets: `make synth`,
+build folder under `/var/cache`; it took 3 hours 3 minutes on twelve threads in run 17, 2 hours 45 minutes in run 22 (release 1.2), 2 hours 49 minutes in run 25, 3 hours 3 minutes in run 26 (release 1.3) and 2 hours 18 minutes on ten threads in run 38 (release 1.4), views included. To rebuild a release, check out its commit (release 1.4: 133de77, with `NUM_CORES=10`; release 1.3: e71e42e; release 1.2: 9c9ed06; release 1.1: 38a1a0c) and run `make release-check NUM_CORES=12`; at a fixed thread count the flow repeats every stage metric and cell place up to global routing, and closely, not exactly, after it. The record in `runs/signoff.csv` is run 37's, made on ten threads, so the release check of the 1.1 GHz grade runs at `NUM_CORES=10`; run 38 repeated run 37 at that count, every stage from an empty folder. Other targets: `make synth`,
 `floorplan`, `place`, `cts` (the tree stage, then hold repair in `shift`),
 `grt`, `route`, `cases` (regenerates `tests/cases/`), `picture`. The build
 folder is `build/`.

@@ -17,7 +17,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=backpressure", "+test=conflicts", "+test=tile", "+test=edges",
                  "+test=reset_core", "+test=reset_ring", "+test=reset_both +seed=1", "+test=reset_both +seed=2",
-                 "+test=ring", "+test=small"]
+                 "+test=ring", "+test=frame", "+test=small"]
   },
   "spec": "doc/specification.rst",
   "model": "model/ele_model.py",

@@ -306,16 +306,19 @@ the bridge sees while the core is in reset is answered with status
 the reset keeps its data and gets status *done*.
 
 A ring reset alone clears the ring node, its forward buffer and the ring half
-of the bridge. Messages inside the node are lost and ``ring_out_valid`` is low
-from the third ``clk_ring`` edge after ``rst_ring_n`` falls until the third
-edge after it rises. Beats sampled from the second edge after the fall up to
-the first edge after the rise are ignored, so a master must start no message
-then. A message that is passing the node when the reset takes effect can
-leave it cut after its header, so no traffic may pass this node from two
-``clk_ring`` cycles before ``rst_ring_n`` falls, unless the whole ring is
-reset together. An access in flight is not answered. It is
-performed if its request reached the core before the reset, and otherwise not;
-the master must read back to find out. After the reset the bridge stays busy
+of the bridge, and ``ring_out`` carries only whole messages through it. A
+header on ``ring_out`` after the second ``clk_ring`` edge after ``rst_ring_n``
+falls, from the bridge or forwarded, is followed by its data beat after the
+third edge. Every other message inside the node is lost whole, and
+``ring_out_valid`` is low from the fourth ``clk_ring`` edge after
+``rst_ring_n`` falls until the third edge after it rises. Beats sampled from
+the second edge after the fall up to the first edge after the rise are
+ignored, apart from such a data beat, so no traffic may pass this node from
+two ``clk_ring`` cycles before ``rst_ring_n`` falls, unless the whole ring is
+reset together. An access whose response header has left the node is
+answered. Any other access in flight is not answered. It is performed if its
+request reached the core before the reset, and otherwise not, so the master
+must read back to find out. After the reset the bridge stays busy
 until the core half has dropped its acknowledge, and accesses in that window
 get status *busy*. The core domain and a running frame are not affected.
 

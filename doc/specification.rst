@@ -527,8 +527,9 @@ conflicts          forced two- and three-lane bank conflicts, then tile-write an
 tile               tile rewritten during scoring, lone beat, new tile mid-frame, ``tile_last`` errors
 edges              reversed and short segments, z = 0 crossings, far off axis, 2-sample segments, wide-angle lens
 reset_core         minimum core reset with the FIFO full, a conflict pending and scores queued
-reset_ring         minimum ring reset in mid-traffic and in each cycle of a bridge transfer
+reset_ring         minimum ring reset 3 to 8 cycles after a read, in mid-traffic and in each cycle of a bridge transfer
 reset_both (x2)    both resets together, and a core reset in each cycle of a ring access
 ring               busy answers, forwarded traffic around a response, every register, start timing
+frame              configuration registers, frame size included, written during a frame
 small              smoke run
 ================== ==============================================================

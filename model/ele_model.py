@@ -643,6 +643,13 @@ def lens_case():
     return axis_frame(registers, [IDENTITY, rolled, yawed, moved], segments, 31)
 
 
+def first_part(case, particles, count):
+    """The first particles and segments of a case, on its tile and registers."""
+    registers, poses, segments, pixels = case
+    registers = dict(registers, NUM_PART=particles - 1, NUM_SEG=count - 1)
+    return registers, poses[:particles], segments[:count], pixels
+
+
 CASES = {
     "workload_a": lambda: road_frame(11, CAMERA_A, 64, 256),
     "workload_b": lambda: road_frame(12, CAMERA_B, 64, 256),
@@ -652,6 +659,7 @@ CASES = {
     "edges": edges_case,
     "twosample": lambda: road_frame(14, CAMERA_A, 8, 64, two_sample=True),
     "lens": lens_case,
+    "workload_a_head": lambda: first_part(road_frame(11, CAMERA_A, 64, 256), 2, 10),
 }
 
 RECOMMENDED_HASH = 3
@@ -687,7 +695,7 @@ def summary(name, scores, frame):
     for lanes in (2, 3):
         schedule = pair_schedule(frame, lanes, RECOMMENDED_HASH)
         stalls.append(sum(1 for extra_list in schedule for extra in extra_list if extra))
-    return (f"{name:11s} particles {len(scores):2d}  segments {len(frame) // len(scores):3d}  "
+    return (f"{name:15s} particles {len(scores):2d}  segments {len(frame) // len(scores):3d}  "
             f"samples {samples:6d}  off tile {100 * off_tile / samples:5.1f}%  "
             f"score {min(scores)}..{max(scores)}  stalling groups H3 {stalls[0]}/{stalls[1]}")
 

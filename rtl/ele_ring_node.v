@@ -3,7 +3,8 @@
 // the register bridge, or, while the bridge is busy, turned into a busy response in its own slot.
 // Every other beat is forwarded through a two-beat buffer. The bridge response goes out between two
 // messages while the buffer is empty, and the beats arriving meanwhile wait in the buffer, which
-// drains again in idle input cycles and in the slots of taken accesses.
+// drains again in idle input cycles and in the slots of taken accesses. A ring reset lets the message
+// whose header has just left finish with its data beat, so no message leaves cut.
 module ele_ring_node #(
   parameter [3:0] RING_NODE = 4'd5
 ) (
@@ -35,6 +36,7 @@ module ele_ring_node #(
   reg [15:0] buffer_tail_q;
   reg        output_valid_q;
   reg [15:0] output_data_q;
+  reg        output_open_q;
 
   wire buffer_head_clock;
   wire buffer_tail_clock;
@@ -47,8 +49,9 @@ module ele_ring_node #(
   end
 
   // Framing and decode
-  // Nothing is taken in reset, so the held registers in the bridge keep the access in flight.
-  wire beat        = input_valid_q & ~rst_ring;
+  // Nothing is taken in reset, so the held registers in the bridge keep the access in flight. The
+  // one beat let through in reset is the data beat of a message whose header has left the node.
+  wire beat        = input_valid_q & (~rst_ring | (output_open_q & expect_data_q));
   wire header      = beat & ~expect_data_q;
   wire data        = beat & expect_data_q;
   wire addressed   = (input_data_q[15:12] == RING_NODE) & ~input_data_q[10];
@@ -87,15 +90,27 @@ module ele_ring_node #(
                             ~buffer_empty   ? buffer_head_q :
                                               forward_beat;
 
+  // A header has left and its data beat is due in this cycle. The reset then waits a cycle for the
+  // output register, and the data beat leaves from the response tail, the buffer head or the input.
+  wire output_reset = rst_ring & ~output_open_q;
+
   always @(posedge clk_ring) begin
     if (rst_ring) begin
       response_tail_q <= 1'b0;
       buffer_count_q  <= 2'd0;
-      output_valid_q  <= 1'b0;
+      output_open_q   <= 1'b0;
     end else begin
       response_tail_q <= response_start;
       buffer_count_q  <= buffer_count_next;
-      output_valid_q  <= output_valid;
+      output_open_q   <= output_valid & ~output_open_q;
+    end
+  end
+
+  always @(posedge clk_ring) begin
+    if (output_reset) begin
+      output_valid_q <= 1'b0;
+    end else begin
+      output_valid_q <= output_valid;
     end
   end
 
@@ -142,7 +157,7 @@ module ele_ring_node #(
   );
 
   always @(posedge output_clock) begin
-    if (rst_ring) begin
+    if (output_reset) begin
       output_data_q <= 16'd0;
     end else begin
       output_data_q <= output_beat;

@@ -3,7 +3,8 @@
 // register whose first endpoint enters the transform while the second waits a
 // cycle, so a pair issues at most every two cycles. A pair issues only with a
 // credit, counted over the transform and the pair queue, so the queue never
-// overflows. The next pose is read once the transform input holds no pair.
+// overflows. The next pose is read once the transform input holds no pair. The particle and segment
+// counts are copied at the start, so writes during a frame take effect at the next start.
 module ele_sequencer (
   input  wire         clk,
   input  wire         rst,
@@ -50,6 +51,8 @@ module ele_sequencer (
   reg        pose_needed;
   reg [5:0]  particle;
   reg [7:0]  segment;
+  reg [5:0]  frame_num_part;
+  reg [7:0]  frame_num_seg;
   reg        pose_returning;
   reg        segment_returning;
   reg        fetched;
@@ -60,8 +63,8 @@ module ele_sequencer (
   wire consume = fetched & advance & ~second_valid & (in_flight != CREDITS);
 
   // reads, one pose per particle and one segment per pair
-  wire last_segment  = segment == num_seg;
-  wire last_particle = particle == num_part;
+  wire last_segment  = segment == frame_num_seg;
+  wire last_particle = particle == frame_num_part;
 
   reg  endpoint_valid_q;
 
@@ -70,6 +73,21 @@ module ele_sequencer (
 
   assign pose_read_address    = particle;
   assign segment_read_address = segment;
+
+  // frame size, copied at the start
+  wire clk_frame;
+
+  ele_clock_gate u_gate_frame (
+    .clk       (clk),
+    .enable    (start | rst),
+    .scan_en   (scan_en),
+    .gated_clk (clk_frame)
+  );
+
+  always @(posedge clk_frame) begin
+    frame_num_part <= num_part;
+    frame_num_seg  <= num_seg;
+  end
 
   // walk
   wire clk_walk;

@@ -395,6 +395,7 @@ module ele_tb;
   int          access_state     [ACCESS_SLOTS];
   logic [1:0]  access_status    [ACCESS_SLOTS];
   logic [15:0] access_read_data [ACCESS_SLOTS];
+  int          access_header_edge [ACCESS_SLOTS];
 
   bit          data_beat_due;
   logic [15:0] data_beat;
@@ -434,6 +435,7 @@ module ele_tb;
         pending_access.push_back(id);
         if (id >= 0) begin
           access_state[id] = SENT;
+          access_header_edge[id] = ring_edges;
           accesses_in_flight = accesses_in_flight + 1;
         end
         busy_run = busy_run + 1;
@@ -448,16 +450,19 @@ module ele_tb;
     end
   end
 
-  // ring output: forwarded messages in order, responses matched to accesses
+  // ring output: whole messages only, forwarded ones in order, responses matched to accesses
+  // At the third edge after rst_ring_n falls, the node may still send the data beat of a message whose
+  // header left at the second edge. From the fourth edge on, ring_out_valid stays low.
   always @(negedge clk_ring) begin
     if (ring_judged && !failed && !scan_window) begin
       if ($isunknown({ring_out_valid, ring_out_data}))
         fail("unknown value on a ring output");
-      if (ring_low[2]) begin
-        if (ring_out_valid)
-          fail("ring_out_valid is high in the ring reset");
-        drop_ring_messages();
-      end else if (ring_out_valid) begin
+      if (ring_low[3:2] == 2'b11 && ring_out_valid)
+        fail("ring_out_valid is high in the ring reset");
+      if (ring_low[2] && ring_out_valid && !out_have_header)
+        fail($sformatf("ring header %h leaves in the ring reset", ring_out_data));
+
+      if (ring_out_valid) begin
         if (!out_have_header) begin
           out_header = ring_out_data;
           out_have_header = 1'b1;
@@ -468,6 +473,9 @@ module ele_tb;
       end else if (out_have_header) begin
         fail($sformatf("ring message %h has no data beat", out_header));
       end
+
+      if (ring_low[2])
+        drop_ring_messages();
     end
   end
 
@@ -481,7 +489,6 @@ module ele_tb;
     pending_access.delete();
     taken_access.delete();
     accesses_in_flight = 0;
-    out_have_header = 1'b0;
   endtask
 
   task automatic ring_message_out(input logic [31:0] message, input bit lossy);
@@ -985,6 +992,7 @@ module ele_tb;
       "reset_ring":   return 100000;
       "reset_both":   return 150000;
       "ring":         return 150000;
+      "frame":        return 60000;
       "small":        return 30000;
       default:        return 0;
     endcase
@@ -1450,6 +1458,35 @@ module ele_tb;
     ring_lock = 1'b0;
   endtask
 
+  // A read of ID alone on the ring, with rst_ring_n falling a chosen number of ring cycles after the edge that
+  // samples its data beat. The response leaves whole or not at all, which the ring monitor checks.
+  task automatic read_before_ring_reset(input int spacing, output int state);
+    int          id;
+    logic [15:0] data;
+    while (ring_lock)
+      ring_step();
+    ring_lock = 1'b1;
+    while (ring_edges < last_response_edge + 8)
+      ring_step();
+    queue_access(1'b0, REG_ID, 16'h0000, id);
+    while (access_state[id] == QUEUED)
+      ring_step();
+    while (ring_edges < access_header_edge[id] + 1 + spacing)
+      ring_step();
+    pulse_ring_reset();
+    ring_wait(4);
+    state = access_state[id];
+    if (state == ANSWERED && (access_status[id] != 2'd0 || access_read_data[id] != reset_value[REG_ID]))
+      fail($sformatf("a read of ID met by a ring reset got status %0d data %h", access_status[id],
+                     access_read_data[id]));
+    if (state != ANSWERED && state != LOST)
+      fail($sformatf("a read of ID met by a ring reset ended in state %0d", state));
+    ring_lock = 1'b0;
+    reg_read_retry(REG_ID, data);
+    if (data != reset_value[REG_ID])
+      fail($sformatf("ID reads %h after a ring reset", data));
+  endtask
+
   task automatic run_reset_ring();
     logic [15:0] clip;
     logic [15:0] pattern;
@@ -1457,6 +1494,21 @@ module ele_tb;
     logic [15:0] value;
     int          state;
     logic [1:0]  status;
+    string       outcome;
+
+    // the fall 3 to 8 ring cycles after a read's data beat
+    outcome = "";
+    for (int spacing = 3; spacing <= 8; spacing++) begin
+      read_before_ring_reset(spacing, state);
+      if (spacing == 8 && state != ANSWERED)
+        fail("a read whose response left before the ring reset fell was lost");
+      if (state == ANSWERED)
+        outcome = {outcome, $sformatf(" %0d answered", spacing)};
+      else
+        outcome = {outcome, $sformatf(" %0d lost", spacing)};
+    end
+    $display("read of ID, ring reset cycles after its data beat:%s", outcome);
+
     load_case(0, "small");
     traffic_mode = TRAFFIC_SPARSE;
     prepare(0, 64, 2);
@@ -1784,6 +1836,98 @@ module ele_tb;
     frame_count_expect();
   endtask
 
+  // the first poses and segments of one case are those of another, on the same tile
+  task automatic head_expect(input int slot, input int head);
+    bit same;
+    same = 1'b1;
+    for (int i = 0; i < 1024; i++)
+      same = same && case_tile[head][i] == case_tile[slot][i];
+    for (int p = 0; p < case_particles[head]; p++)
+      for (int k = 0; k < 5; k++)
+        same = same && case_load[head][pose_line[head][p] + k] == case_load[slot][pose_line[slot][p] + k];
+    for (int s = 0; s < case_segments[head]; s++)
+      for (int k = 0; k < 3; k++)
+        same = same && case_load[head][segment_line[head][s] + k] == case_load[slot][segment_line[slot][s] + k];
+    if (!same)
+      fail($sformatf("case %s does not begin like case %s", case_name[head], case_name[slot]));
+  endtask
+
+  task automatic frame_end_expect();
+    logic [15:0] data;
+    reg_read(REG_STATUS, data);
+    if (data[0])
+      fail($sformatf("STATUS.BUSY is still high after %0d scores", frame_scores));
+    if (data[5:0] != 6'h00)
+      fail($sformatf("STATUS reads %h after the frame", data));
+  endtask
+
+  // registers written during a frame take effect at the next start
+  task automatic run_frame();
+    logic [15:0] changed [6:16] = '{16'd3000, 16'd2048, 16'd1638, 16'hF99A, 16'd3200, 16'd9600, 16'd2048,
+                                    16'd4096, 16'd100, 16'd900, 16'd31};
+    load_case(0, "workload_a");
+    load_case(1, "workload_a_head");
+    head_expect(0, 1);
+    traffic_mode = TRAFFIC_SPARSE;
+    set_sink(SINK_READY);
+    prepare(0, 64, 1);
+
+    // Every one of these values alone changes the score of each of the eight particles.
+    reg_write(REG_NUM_PART, 16'd7);
+    expect_frame(0, 8, 1, 1'b1);
+    start_frame(1'b1);
+    while (frame_scores < 1)
+      core_step();
+    for (int address = 6; address <= 16; address++)
+      reg_write(8'(address), changed[address]);
+    if (frame_scores >= 7)
+      fail("the frame ended before the register writes");
+    finish_frame(100000);
+    frame_end_expect();
+    for (int address = 6; address <= 16; address++)
+      reg_expect(8'(address), changed[address] & stored_bits[address], 16'hFFFF);
+    $display("eleven registers written during a frame left its eight scores unchanged");
+    write_regs(0);
+
+    // particle and segment counts written after the third score
+    reg_write(REG_NUM_PART, 16'd7);
+    reg_write(REG_NUM_SEG, 16'd255);
+    expect_frame(0, 8, 1, 1'b1);
+    start_frame(1'b1);
+    while (frame_scores < 3)
+      core_step();
+    reg_write(REG_NUM_PART, 16'd1);
+    reg_write(REG_NUM_SEG, 16'd9);
+    if (frame_scores >= 7)
+      fail("the frame ended before the register writes");
+    finish_frame(100000);
+    frame_end_expect();
+    score_frame(1, 2, 1);
+
+    // the particle count alone, on shorter pairs
+    load_case(0, "twosample");
+    fork
+      send_tile(0);
+      begin
+        send_records(0);
+        send_copies(0, 64, 256);
+      end
+      write_regs(0);
+    join
+    expect_frame(0, 8, 1, 1'b1);
+    start_frame(1'b1);
+    while (frame_scores < 3)
+      core_step();
+    reg_write(REG_NUM_PART, 16'd1);
+    if (frame_scores >= 7)
+      fail("the frame ended before the register write");
+    finish_frame(100000);
+    frame_end_expect();
+    score_frame(0, 2, 1);
+    status_expect(16'h0000);
+    frame_count_expect();
+  endtask
+
   task automatic run_small();
     load_case(0, "small");
     set_sink(SINK_READY);
@@ -1900,6 +2044,7 @@ module ele_tb;
       "reset_ring":   run_reset_ring();
       "reset_both":   run_reset_both();
       "ring":         run_ring();
+      "frame":        run_frame();
       "small":        run_small();
       default:        fail($sformatf("no run is called %s", test_name));
     endcase

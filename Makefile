@@ -99,7 +99,8 @@ FINAL_ODB   = $(RESULTS)/6_final.odb
 SYNTH_NET   = $(RESULTS)/1_2_yosys.v
 
 .PHONY: scan-shift scan-capture reset-xsim figures shift-power power-breakdown macro-clock-check test-macro-clock-check own-checks \
-        hold-step-correlation timing-1000 power-1000 signoff release-check
+        hold-step-correlation timing-1000 power-1000 signoff release-check \
+        scan-sram-timing test-scan-sram-timing
 
 scan-shift:
 	python3 scripts/scan_shift.py $(FINAL_ODB) --work build/scan_shift/final
@@ -162,7 +163,26 @@ macro-clock-check:
 test-macro-clock-check:
 	python3 scripts/test_macro_clock_check.py
 
-own-checks: scan-shift scan-capture reset-xsim figures macro-clock-check
+# scan_en to every test enable in shift, and the SRAM pins' derated checks,
+# with the sign-off run's parasitics; the test sees the report fail on the
+# constraints without those repairs
+SCAN_SRAM_WORK ?= build/scan_sram_timing
+
+scan-sram-timing:
+	python3 scripts/scan_sram_timing.py $(FINAL_ODB) --signoff $(SIGNOFF_OUT) \
+	    --reference $(RESULTS)/5_2_port_reference.tcl --work $(SCAN_SRAM_WORK)/mended
+
+test-scan-sram-timing:
+	mkdir -p $(SCAN_SRAM_WORK)
+	python3 scripts/scan_sram_timing.py $(FINAL_ODB) --signoff $(SIGNOFF_OUT) \
+	    --reference $(RESULTS)/5_2_port_reference.tcl --work $(SCAN_SRAM_WORK)/unmended \
+	    --unmended > $(SCAN_SRAM_WORK)/unmended.txt; test $$? -eq 1
+	cat $(SCAN_SRAM_WORK)/unmended.txt
+	test `grep -c '^FAIL .*sram_check_derate' $(SCAN_SRAM_WORK)/unmended.txt` -eq 4
+	test `grep -c '^FAIL shift .*scan_en_reach' $(SCAN_SRAM_WORK)/unmended.txt` -eq 2
+	@echo "TEST PASS: the report fails without the SRAM check derates and with scan_en held in shift"
+
+own-checks: scan-shift scan-capture reset-xsim figures macro-clock-check scan-sram-timing
 
 # The post-route hold step's worst endpoints against the sign-off run's slack
 hold-step-correlation:
@@ -176,6 +196,7 @@ signoff: finish
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory test-check-views || status=1; \
+	$(MAKE) --no-print-directory test-scan-sram-timing || status=1; \
 	$(MAKE) --no-print-directory hold-step-correlation || status=1; \
 	$(MAKE) --no-print-directory timing-1000 || status=1; \
 	$(MAKE) --no-print-directory power-1000 || status=1; \

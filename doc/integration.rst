@@ -325,7 +325,10 @@ Each hand-off SDC stands alone. It holds the clocks, uncertainties, derates,
 case analysis, drive and load, every exception with its reason, and the
 port budgets as numbers. ``ele_func_SS.sdc`` and ``ele_func_FF.sdc`` are
 sign-off's functional mode at the speed grade's ``clk_core`` period, with
-``scan_en`` held low. ``ele_func_1000ps_*.sdc`` are the same constraints with
+``scan_en`` held low. ``ele_shift_SS.sdc`` and ``ele_shift_FF.sdc`` are
+the shift mode at 100 MHz, with ``test_mode`` held high and ``scan_en`` timed
+as data to the test enable of every scan flop and clock gate.
+``ele_func_1000ps_*.sdc`` are the functional constraints with
 ``clk_core`` at 1000 ps, for the 1.0 GHz grade of the same layout, and every
 bound of one ``clk_core`` period follows the period in both. The views of
 release 1.3 (run 26) were written before the grades and carry the 1000 ps
@@ -383,9 +386,8 @@ r37    1000   func FF     213.510          213.506          6.267            6.2
 
 These sessions read the sequential libraries as the flow and sign-off do,
 with the clock gate's falling arc mended, so that a gate whose test enable
-is held high still passes the clock. ``shift`` therefore times every
-register behind the gates and takes the same reference registers as
-``func``. In release 1.1 they read the kit's files unchanged: 15,741
+is held high still passes the clock. In release 1.1 they read the kit's
+files unchanged, with ``scan_en`` held high in ``shift``: 15,741
 endpoints behind the gates were untimed in ``shift``, its reference arrival
 was that of the ungated registers alone (293.59 ps at SS against 284.11 ps
 in ``func``), and its figures were not sign-off's. The tables above are from

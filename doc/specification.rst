@@ -217,7 +217,8 @@ writing. The kit's model of
 of ``fakeram7_64x256``, so we keep our own models of both in ``tb/sram/``: a
 write replaces the word, a read returns the old word in the next cycle, and
 the read data is unknown after a cycle without chip enable. Both macros have
-typical Liberty views only, so the constraints derate them by 10%.
+typical Liberty views only, so the constraints derate their delays and their
+setup and hold checks by 10%.
 
 Each wrapper also holds the macro's own clock gate, whose enable is the
 macro's chip enable or the core reset. A macro's clock pin takes 1.345 pJ on
@@ -443,7 +444,9 @@ unchanged. Other ports get half of their clock's period in ``func``, rounded
 up to the picosecond. ``scan_en`` and
 ``test_mode`` are constrained on ``clk_core`` alone, so that a ``clk_ring``
 launch is never paired with a ``clk_core`` capture. In ``func`` both are held
-at 0 by case analysis, and in ``shift`` both at 1. The flow reads the ``func``
+at 0 by case analysis. In ``shift`` ``test_mode`` is held at 1 and ``scan_en``
+is timed as data at 100 MHz, up to the SE pins of every scan flop and clock
+gate. The flow reads the ``func``
 file with ``scan_en`` left free, so that hold repair also sees the shift
 paths, and with its setup cut, because ``scan_en`` never changes between
 ``clk_core`` edges in functional operation and the ``shift`` file times it at
@@ -455,7 +458,8 @@ pins, whose hold is the same in both modes and is fixed by the functional
 repairs within the setup they leave. Repaired again in ``shift``, free of
 that setup, it cost the tile inputs 34 ps of setup at 909 ps. Every input is driven
 by ``BUFx4_ASAP7_75t_L``, every output loads 5 fF, cells and nets are derated
-by 5%, and the typical-only SRAM views by 10%. There are no clock groups, no multicycle paths and no blanket false
+by 5%, and the typical-only SRAM views by 10%, their setup and hold checks
+included. There are no clock groups, no multicycle paths and no blanket false
 paths.
 
 The tile stream leaves 350 ps inside the block in each direction:

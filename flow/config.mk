@@ -59,8 +59,7 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement and timing repair, both corners
 # The sequential libraries come as run-time copies whose clock gate passes
-# GCLK with SE held at 1 (icg_liberty.py), so that shift mode times the
-# gated registers as sign-off does.
+# GCLK also with SE held at 1 (icg_liberty.py).
 ELE_LIBERTY   = $(WORK_HOME)/liberty
 ELE_SLOW_LIBS = $(eval ELE_SLOW_LIBS := $(shell python3 $(ELE_FLOW)/scripts/icg_liberty.py $(ELE_LIBERTY) $(WC_NLDM_LIB_FILES)))$(ELE_SLOW_LIBS)
 ELE_FAST_LIBS = $(eval ELE_FAST_LIBS := $(shell python3 $(ELE_FLOW)/scripts/icg_liberty.py $(ELE_LIBERTY) $(BC_NLDM_LIB_FILES)))$(ELE_FAST_LIBS)

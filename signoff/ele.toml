@@ -66,6 +66,13 @@ modes = ["func"]
 reason = "the synchronised ring reset enters the core half of the bridge through a two-flop synchroniser of clk_core"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["rst_ring_n"]
+to = ["u_ring.u_bridge.u_ring_reset_sync.sync_q1"]
+modes = ["shift"]
+reason = "in test_mode the ring reset input stands in for the synchronised ring reset, and so enters the core half of the bridge through the same two-flop synchroniser of clk_core"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_bridge.held_write", "u_ring.u_bridge.held_address", "u_ring.u_bridge.held_write_data"]
 reason = "held stable in clk_ring from before the request rises until the acknowledge falls; clk_core uses them only after the request synchroniser"

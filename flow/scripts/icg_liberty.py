@@ -2,7 +2,7 @@
 """Run-time copies of the kit's sequential Liberty with the clock gate's falling arc mended.
 
 The kit's ICG cells give GCLK's falling arc the condition "(ENA) + (!ENA * SE)".
-With SE held at 1, as test_mode holds it in the shift mode, OpenSTA then
+With SE held at 1 (scan_en at 1 by case analysis), OpenSTA then
 passes no rising edge through the gate and leaves every gated register
 unclocked. We drop that condition in a copy under the build folder and print
 the library list to read, copies in place of the originals.

@@ -79,9 +79,13 @@ set_load 5 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The SRAM views are typical only, so their cells get 10% each way.
+# The SRAM views are typical only, so their cells get 10% each way. Their
+# setup and hold checks get 10% more in both directions. OpenSTA derates a
+# check only with -cell_check, late for setup and early for hold.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram*]
 
 # Register bridge, clk_ring and clk_core
 # Every bound below is one clk_core period of the speed grade (design.json).

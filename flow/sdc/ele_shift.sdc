@@ -11,10 +11,10 @@ set_clock_uncertainty -setup 120 [get_clocks clk_ring]
 set_clock_uncertainty -hold 8 [get_clocks clk_ring]
 
 # Test controls
-# Every scan flop takes SI while the chains shift.
-set_case_analysis 1 [get_ports scan_en]
-# The whole scan test runs with test_mode high, which opens the clock gates
-# and hands the resets straight to the tester.
+# scan_en switches between shift and capture at the shift rate, so it is
+# timed here as data, up to the SE pins of the scan flops and clock gates.
+# The whole scan test runs with test_mode high, which hands the resets
+# straight to the tester and holds the memories' chip enables off.
 set_case_analysis 1 [get_ports test_mode]
 
 source flow/sdc/ele_common.sdc

@@ -15,9 +15,9 @@ foreach vt {L R SL} {
 }
 
 # The sequential libraries as the flow and sign-off read them: copies whose
-# clock gates pass the clock with the test enable held at 1
-# (flow/scripts/icg_liberty.py), so that shift mode times the gated
-# registers. The copies go beside the netlist, under work/liberty.
+# clock gates pass the clock also with the test enable held at 1
+# (flow/scripts/icg_liberty.py). The copies go beside the netlist, under
+# work/liberty.
 set views_dir [file dirname [file normalize $::env(VIEWS_NETLIST)]]
 set icg_script [file normalize [file dirname [info script]]/../../flow/scripts/icg_liberty.py]
 if {[catch {exec python3 $icg_script $views_dir/work/liberty {*}$kit_libraries} listed]} {

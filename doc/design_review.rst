@@ -202,7 +202,7 @@ covered yet.
        ``ce_in | rst_core`` with ``test_mode`` and ``scan_en`` low. ``make
        test-macro-clock-check`` sees it fail on nine mutants of the RTL. The
        netlists follow from sign-off's ``rtl`` and ``equiv`` checks. The
-       locked bench cannot see the gate's pins, so mutant 19 (the reset term
+       bench cannot see the gate's pins, so mutant 19 (the reset term
        inverted) survives it and is listed.
    * - P2
      - With the macro clocks gated, the SRAM models in ``tb/sram/`` see no
@@ -210,7 +210,7 @@ covered yet.
        data a cycle after it was valid would read a stale word in
        simulation, where it read an unknown value before.
      - minor
-     - None in the design. The bench is locked as released in 1.2, so no
+     - None in the design. A bench may not reach inside the design, so no
        assertion on the read buffer's timing can be added.
      - *open*
    * - P3

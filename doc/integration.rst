@@ -73,6 +73,17 @@ registers' clock gate enables carry it; a named reference register widens
 the budgets by its distance from the mean), and the views (``func`` SDCs at
 909 and at 1000 ps). The RTL and the ports are unchanged.
 
+Main after release 1.4 carries four repairs (commits 5f57d50 and 65ce913):
+the sequencer copies the frame size at the start, the ring node keeps every
+message whole at a ring reset, ``shift`` times ``scan_en`` as data, and the
+SRAMs' setup and hold checks are derated by 10%. Their first layout, run 39
+(``runs/repair_run_39.rst``), misses the hold margin below (+3.53 ps at FF
+on ``tile_data[100]``), so they are not released and the tables here are
+release 1.4's. Read with the repaired constraints, release 1.4's layout keeps
++19.6 ps of hold at FF from ``scan_en`` to every test enable and +26.1 ps at
+the SRAM pins, whose worst setup at SS is +94.2 ps (``make
+scan-sram-timing``).
+
 Hold margin inside the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -326,8 +337,9 @@ case analysis, drive and load, every exception with its reason, and the
 port budgets as numbers. ``ele_func_SS.sdc`` and ``ele_func_FF.sdc`` are
 sign-off's functional mode at the speed grade's ``clk_core`` period, with
 ``scan_en`` held low. ``ele_shift_SS.sdc`` and ``ele_shift_FF.sdc`` are
-the shift mode at 100 MHz, with ``test_mode`` held high and ``scan_en`` timed
-as data to the test enable of every scan flop and clock gate.
+the shift mode at 100 MHz, with ``test_mode`` held high. From commit 65ce913
+on they time ``scan_en`` as data to the test enable of every scan flop and
+clock gate; those of release 1.4 hold it at 1.
 ``ele_func_1000ps_*.sdc`` are the functional constraints with
 ``clk_core`` at 1000 ps, for the 1.0 GHz grade of the same layout, and every
 bound of one ``clk_core`` period follows the period in both. The views of

@@ -427,6 +427,17 @@ clock tree. Overflow, DRC and routed figures follow from global routing on.
      - 85,667
      - 11,842
      - ``release_run_38.rst``
+   * - 39
+     - 65ce913 (its ``rtl/``, ``flow/`` and ``signoff/``)
+     - the four repairs to GDS and sign-off, global routing on four threads, detailed routing and after on ten; record failed on two figures the repairs move, hold at FF under the 6 ps margin
+     - +10.6 (func, SS), +193.9 (shift, SS)
+     - 0
+     - +3.5 (func and shift, FF); +16.2 TT, +23.0 SS
+     - 0
+     - 0
+     - 86,416
+     - 11,920
+     - ``repair_run_39.rst``
 
 Figures marked * count every cell on a row, taps included, as the early
 sign-off run or the detailed placer reported them.
@@ -507,6 +518,14 @@ from an empty folder. It repeated run 37 stage by stage, detailed routing
 pass for pass, and passes sign-off with every figure of the record equal to
 run 37's.
 
+Run 39 is the first layout of four repairs to release 1.4: the frame size
+copied at the start, whole ring messages at a ring reset, ``scan_en`` timed
+in ``shift`` and the SRAM checks derated (commits 5f57d50 and 65ce913). Its
+sign-off run failed only the record, on the timed endpoints and exceptions
+that the constraint repairs move, but hold at FF came out at +3.5 ps on the
+``tile_data`` inputs, under the 6 ps margin that release 1.4 keeps, so it
+is not released.
+
 RTL freeze
 ----------
 
@@ -514,7 +533,7 @@ The RTL was frozen at commit 37b28bf. Runs 6
 and 7 were built from it, and the bench, coverage, mutants, gate-level
 simulation of the synthesised and final netlists, equivalence and the ``rtl``
 check all passed on run 7. From here an RTL change needs a reason from a
-report, a review finding or a failing test, named in its commit. Two have
+report, a review finding or a failing test, named in its commit. Three have
 followed. Commit 17c92fe holds the memories' chip enables off while
 ``test_mode`` is high rather than only while ``scan_en`` is high, after run
 10's final netlist failed two gate-level bench runs on a memory write in the
@@ -522,10 +541,16 @@ first capture cycle after a scan shift (``release_run_10.rst``). Commit
 30d985c gives each SRAM a clock gate of its own in its wrapper, after the
 power breakdown of release 1.2 put 16.1 of its 67.3 mW in the SRAM clock
 pins, which draw their energy on every edge whether the macro is enabled or
-not (``power_breakdown_run_22.rst``). The bench in ``tb/`` is locked as
-released in 1.2 and did not change with it. The outline that 54% starting
-utilisation gives for the frozen netlist (3:2, scan flops
-and taps counted) is a core of 233.334 x 155.520 um in a die of
+not (``power_breakdown_run_22.rst``); the bench did not change with it.
+Commit 5f57d50 copies ``NUM_PART`` and ``NUM_SEG`` at the start and keeps
+every message on ``ring_out`` whole at a ring reset, after two inputs broke
+*Wismar-ELE interface*: a write of either register during a frame changed
+that frame, and a ring reset cut a bridge response after its header
+(``repair_run_39.rst``). The bench gained the ``frame`` run and a longer
+``reset_ring`` with it, each failing on the RTL before.
+
+The outline that 54% starting utilisation gives for the frozen netlist (3:2,
+scan flops and taps counted) is a core of 233.334 x 155.520 um in a die of
 237.654 x 159.840 um, 37,987 um2.
 
 ``signoff.csv`` holds the main figures of run 37's sign-off run at 909 ps,

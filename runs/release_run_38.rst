@@ -29,6 +29,8 @@ included, against ``runs/signoff.csv`` as run 37 wrote it::
     figures: ... power_mw=58.541 period_ns=0.909 setup_slack_ns=0.011592 hold_slack_ns=0.006267 ...
     SIGNOFF PASS ele: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+``signoff run signoff/ele.toml --release`` in the same clone, with its own
+output folder, also ended ``SIGNOFF PASS ele: 29 passed`` (record 16 of 16).
 Each figure of the record came out as run 37's to the last digit that the
 record keeps: 77,880 synthesised cells, 11,841.5 um2 of cells, 412,046 um
 of wire, 58.541 mW on the workload, setup +11.592 ps and hold +6.267 ps.

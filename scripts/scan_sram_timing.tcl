@@ -113,7 +113,7 @@ if {![dict size $sram_ends]} {
 }
 puts "SRAM pins with a [dict get {max setup min hold} $check] path: [dict size $sram_ends] of [llength $sram_pins]"
 
-# Each check's margin against the undereated library value
+# Each check's margin against its library value, derates off
 set margins {}
 dict for {pin path_end} $sram_ends {
     dict set margins $pin [sta::time_sta_ui [$path_end margin]]

@@ -25,12 +25,33 @@ a clean clone (`make release-check NUM_CORES=10`, `runs/release_run_38.rst`).**
 The `clk_core` period is set once, in `design.json` (909 ps), and synthesis,
 the flow, both constraint files and the views read it there. Run 38's
 sign-off run at 909 ps ended `SIGNOFF PASS ele: 29 passed`, its record
-check 16 of 16 against `runs/signoff.csv`, which run 37 wrote; every own
-check, the views and the hold step's correlation pass on it. Every stage
+check 16 of 16 against `runs/signoff.csv`, which run 37 wrote, and
+`--release` in the same clone ended the same; every own check, the views
+and the hold step's correlation pass on it. Every stage
 repeated run 37 (commit 8d93a88, whose design, constraints and flow release
 1.4 carries), so the figures below are the same in both runs. The same
 database read at 1000 ps, the 1.0 GHz grade, has +102.6 ps of setup at SS,
 and draws 54.9 mW on the workload at 1.0 GHz against 58.5 mW at 1.1 GHz.
+
+**Main carries four repairs since release 1.4** (commits 5f57d50 and
+65ce913, `runs/repair_run_39.rst`). The sequencer copies `NUM_PART` and
+`NUM_SEG` at the start, which it read live, so a write during a frame
+changed the running frame. The ring node lets no message leave cut at a ring
+reset, where it could send a bridge response's header without its data
+beat. The `shift` mode times `scan_en` as data at 100 MHz, where both modes
+held it constant and no check reached a test enable. The SRAMs' setup and
+hold checks are derated by 10%, as their delays were. Run 39 laid them out from an
+empty build folder. It misses one bar that release 1.4 met, the 6 ps hold
+margin for flat timing at a top: hold at FF is +3.53 ps on `tile_data[100]`
+into its input register, where the post-route hold step ran out of setup
+(+10.57 ps at SS against its 10 ps floor). The repairs are therefore not
+released, release 1.4 stays the released design, and the figures below are
+release 1.4's. Run 39's sign-off run passed every check but
+the record, on the two figures that the constraint repairs move (8,736 more
+timed endpoints, the test enables that `scan_en` now reaches, and 11
+exceptions against 12, taken to be the case analysis on `scan_en` that
+`shift` no longer has), with setup at SS +10.6 ps and 58.7 mW on the
+workload; the record was not renewed from it.
 
 The way to 909 ps is in `runs/grade_trial.rst` (runs 27 to 36) and
 `runs/grade_run_37.rst`. The trial found a fault in the bridge's crossing
@@ -69,6 +90,8 @@ of run 13 (commit 78fc492).
 | Setup at SS, shift | 0 or more | +244.2 ps | release 1.3: +313.9 ps | sign-off |
 | Hold, every mode and corner | 0 or more | +6.3 ps worst (func and shift at FF, `tile_data[31]`) | same layout; release 1.3: +8.2 ps | sign-off |
 | Hold margin left for flat timing at a top | +6 ps or more, every mode and corner | +6.3 ps at FF, +19.3 ps at TT, +21.7 ps at SS, in both modes | same layout; release 1.3: +8.2 / +16.2 / +22.1 ps | sign-off |
+| `scan_en` timed in `shift` to every test enable | every scan flop and clock gate, setup and 6 ps of hold | release 1.4 read with main's constraints: 8,658 of 8,658, hold +19.6 ps at FF, setup +4,237 ps at SS; run 39: 8,674 of 8,674, +29.9 ps, +4,165 ps | release 1.4's own constraints hold `scan_en` at 1 (0 reached) | `make scan-sram-timing` |
+| SRAM pins, setup and hold checks derated by 10% | setup 0 or more, hold 6 ps or more | release 1.4 read with main's constraints: hold +26.1 ps at FF, setup +94.2 ps at SS; run 39: +34.7 ps, +120.6 ps | release 1.4's own constraints leave the checks not derated | `make scan-sram-timing` |
 | Post-route hold step against sign-off | worst 20 endpoints of each mode within 1 ps | 80 of 80 | release 1.3: 80 of 80 | `scripts/hold_step_correlation.py` |
 | FF timing model's clock-to-output against flat timing's earliest | within 5 ps | within 0.5 ps as the check prints it | release 1.3: within 0.59 ps | `make check-views` |
 | Clock slew | sign-off limit | 28.3 ps worst | release 1.3: 29.4 ps | sign-off |
@@ -95,8 +118,10 @@ of run 13 (commit 78fc492).
 | Hand-off views against the database and flat timing | pass | `VIEWS CHECK PASS`, 713 items, `func` SDCs at 909 and 1000 ps; `TEST PASS` | release 1.3: 697 items, 1000 ps only | `make check-views` |
 
 Closed: specification, interface and integration notes; reference model and
-cases; the RTL (frozen at 37b28bf, two changes since, the last the SRAM
-clock gates at 30d985c); the testbench (locked as released in 1.2);
+cases; the RTL (frozen at 37b28bf, three changes since, the last the
+frame size copy and whole ring messages at 5f57d50); the testbench (as
+released in 1.2, with the frame run and the longer reset_ring added at
+5f57d50);
 constraints for both modes, with the port budget reference picked once and
 its distance from the mean allowed for; the speed grade as one setting; the
 flow to GDS with our own scan stitching and reordering, clock tree
@@ -110,8 +135,10 @@ review S3); our own checks, each seen to fail once on a bad input; the
 1.1 GHz grade's clean-clone release check (release 1.4, run 38). At 909 ps
 all of these hold on run 38.
 
-Open: in `signoff/pending`, four mutants that survive the bench without
-changing any port, with their reasons. Open outside it: the locked bench's
+Open: a layout of main's four repairs that keeps the 6 ps hold margin (run
+39: +3.53 ps at FF on the `tile_data` inputs, `runs/repair_run_39.rst`).
+In `signoff/pending`, four mutants that survive the bench without
+changing any port, with their reasons. Open outside it: the bench's
 blindness to a read of stale SRAM data (design review P2). Release 1.4's
 margins are thin where the tile inputs sit: +6.3 ps of hold at FF against
 the 6 ps bar and 23.1 ps of skew against 25 ps. The detailed router repeats
@@ -161,7 +188,7 @@ It checks the generated cases against the model, runs `signoff run
 signoff/ele.toml --only lock,design,bench,mutants,coverage`, takes the design
 through detailed placement with the placement gate and the floorplan and scan
 check (`make ci-place`), and runs `signoff run --early` on the placed
-database. A CI run from a clean clone with an empty home folder took 13 minutes on four threads at commit 078905d, 39 minutes at commit e524302 while a detailed route ran beside it, 39 minutes at commit 7c8cce6 beside run 14's placement and tree stages, 41 minutes at commit 2bcad4c beside run 15's detailed routing, 43 minutes at commit 7fcf484 beside run 15's own checks and views, 40 minutes at commit 38a1a0c beside run 17's first stages, 40 minutes at commit fa0f20e beside run 17's further sign-off runs, 29 minutes at commit a327b8a beside run 20's first stages, 30 minutes at commit e74c8b1 beside run 21's detailed routing, 35 minutes at commit 9c9ed06 on three cores beside run 22's first stages, 24 minutes at commit d59b505 beside run 25's global and detailed routing, 26 minutes at commit e71e42e beside run 26's first stages, 29 minutes at commit 8d93a88 beside run 37's detailed routing, and 43 minutes at commit 9b2c462 beside run 37's `--release` sign-off run.
+database. A CI run from a clean clone with an empty home folder took 13 minutes on four threads at commit 078905d, 39 minutes at commit e524302 while a detailed route ran beside it, 39 minutes at commit 7c8cce6 beside run 14's placement and tree stages, 41 minutes at commit 2bcad4c beside run 15's detailed routing, 43 minutes at commit 7fcf484 beside run 15's own checks and views, 40 minutes at commit 38a1a0c beside run 17's first stages, 40 minutes at commit fa0f20e beside run 17's further sign-off runs, 29 minutes at commit a327b8a beside run 20's first stages, 30 minutes at commit e74c8b1 beside run 21's detailed routing, 35 minutes at commit 9c9ed06 on three cores beside run 22's first stages, 24 minutes at commit d59b505 beside run 25's global and detailed routing, 26 minutes at commit e71e42e beside run 26's first stages, 29 minutes at commit 8d93a88 beside run 37's detailed routing, 43 minutes at commit 9b2c462 beside run 37's `--release` sign-off run, and 22 minutes at commit 65ce913 beside run 39's detailed routing.
 
 The whole build is
 
@@ -172,7 +199,9 @@ which runs the flow to GDS (`make finish`; after detailed routing,
 a session of its own), then `signoff run signoff/ele.toml`, then our own
 checks (`make own-checks`), then the views (`make views`, `make
 check-views`, and `make test-check-views`, which sees the check fail on bad
-timing models), then `make hold-step-correlation`, which holds the hold
+timing models), then `make test-scan-sram-timing`, which sees the report
+below fail on the constraints without its two repairs, then `make
+hold-step-correlation`, which holds the hold
 step's worst endpoints against the sign-off run's slack, and last the 1.0 GHz
 reading of the same database: `make timing-1000` (setup by class at 1000 ps
 with the sign-off run's parasitics) and `make power-1000` (sign-off's power
@@ -180,12 +209,15 @@ check alone, on a workload run of its own at 1000 ps). Our own checks are the sc
 simulation through all sixteen chains (`scripts/scan_shift.py`), the scan
 capture simulation with stall and clock gate enable faults
 (`scripts/scan_capture.py`), the four-state reset simulation in Icarus on the
-RTL and on the synthesised and final netlists (`scripts/reset_xsim.py`), and
+RTL and on the synthesised and final netlists (`scripts/reset_xsim.py`),
 the block figures (`scripts/figures.py`: SLVT share, utilisation, clock
 insertion delay and skew, and the stall and broadcast nets' slack from flat
 timing, written to `runs/block_figures.txt` and `runs/stall_broadcast.txt`),
-and the proof that each SRAM is clocked exactly in the cycles that enable it
-(`scripts/macro_clock_check.py`). `make power-breakdown` splits the sign-off
+the proof that each SRAM is clocked exactly in the cycles that enable it
+(`scripts/macro_clock_check.py`), and the report of `scan_en` and the SRAM
+pins in each mode at SS and FF (`scripts/scan_sram_timing.py`): every test
+enable reached from `scan_en` in `shift`, each SRAM check at 1.1 times its
+library value, setup at SS and at least 6 ps of hold at FF. `make power-breakdown` splits the sign-off
 run's workload power by class, unit and clock gate, and `make shift-power`
 estimates the power in scan shift.
 Every step runs even after one fails, and the target fails if any did. `make

@@ -524,7 +524,8 @@ in ``shift`` and the SRAM checks derated (commits 5f57d50 and 65ce913). Its
 sign-off run failed only the record, on the timed endpoints and exceptions
 that the constraint repairs move, but hold at FF came out at +3.5 ps on the
 ``tile_data`` inputs, under the 6 ps margin that release 1.4 keeps, so it
-is not released.
+is not released. Run 40 took the same commit to global routing on ten
+threads and repeated run 39's tree stage and global routing exactly.
 
 RTL freeze
 ----------

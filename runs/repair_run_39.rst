@@ -205,11 +205,13 @@ Not run or left open
 - Hold at FF is +3.5 ps on ``tile_data[100]`` and under 6 ps on five
   ``tile_data`` inputs, so run 39 misses the margin for flat timing at a
   top that release 1.4 keeps (+6.3 ps). Why global routing's hold repair and
-  the routed design start worse here than in release 1.4 was not found.
-  Run 39's stages up to global routing ran on four threads and release
-  1.4's on ten, and the SRAM check derate asks more hold at the SRAM pins in
-  every stage, so two things changed at once. A layout that keeps the margin
-  is the open step.
+  the routed design start worse here than in release 1.4 was not found. The
+  thread count is not the cause: the same commit run again on ten threads up
+  to global routing (run 40, 12:55 to 13:39) repeated run 39's tree stage
+  (setup +5.7 ps, hold +8.8 ps) and global routing (hold repair stopped at
+  +3.831 ps with 870 buffers, 86,416 cells) exactly. That leaves the RTL
+  repairs and the SRAM check derate, which asks more hold at the SRAM pins
+  in every stage. A layout that keeps the margin is the open step.
 - The record was not renewed, and no clean-clone release check was run.
 - The bench ran the new tests on the RTL and, in sign-off's gate-level
   runs, on run 39's synthesised and final netlists.

@@ -69,8 +69,8 @@ Bits  Field        Meaning
 ===== ============ ======================================================
 
 ``tile_ready`` is high whenever the core domain is out of reset. A beat is
-written to the tile banks in the cycle after it is accepted, and the write
-always takes its bank, so the tile stream never waits for the scoring
+written to the tile banks in the second cycle after it is accepted, and the
+write always takes its bank, so the tile stream never waits for the scoring
 pipeline. A beat counter gives the word address. ``tile_last`` must be high
 on beat 1,023 and low on every other beat. The tile ends, and the counter
 returns to 0, on a beat with ``tile_last`` high or on beat 1,023, whichever
@@ -81,9 +81,9 @@ the frame's start and may send the next tile only after the frame's last score
 has transferred. A beat accepted while a frame runs is still written, and
 ``STATUS.TILE_IN_FRAME`` is set, because the scores of that frame can then mix
 old and new pixels. The bit is set when the beat is written to the banks
-while ``STATUS.BUSY`` is high. The write takes place in the second cycle after
-the beat is accepted, so a beat accepted one cycle before the start sets the
-bit, and beats accepted in the last two cycles of a frame do not. A score computed from a sample read in the same cycle as a
+while ``STATUS.BUSY`` is high. A beat accepted one cycle before the start
+therefore sets the bit, and beats accepted in the last two cycles of a frame
+do not. A score computed from a sample read in the same cycle as a
 write of the same word uses the new word: the write wins the bank and the read
 is repeated in the next cycle.
 
@@ -126,9 +126,10 @@ Length errors are handled as follows, and each sets ``STATUS.LOAD_ERR``:
 * a record's last beat without ``load_last`` still ends the record, and the
   word is written.
 
-``load_ready`` is high only while the core domain is out of reset and no frame
-runs (``STATUS.BUSY`` low). It is registered, so it falls in the cycle after
-``STATUS.BUSY`` rises. Beats accepted at the start and in the cycle after it
+``load_ready`` is high exactly while the core domain is out of reset, no frame
+runs (``STATUS.BUSY`` low) and the load port holds no beats from a start. It is
+registered, so it falls in the cycle after ``STATUS.BUSY`` rises. Beats
+accepted at the start and in the cycle after it
 are held in the load port and unpacked only after the frame ends, so no memory
 word is written during a frame. While the load port still holds such beats,
 ``load_ready`` stays low for up to two cycles after ``STATUS.BUSY`` falls. A start waits until no record is open and the last
@@ -171,7 +172,9 @@ A frame is started by writing 1 to ``CTRL.START``. The start waits until no
 load record is open and the last memory write has finished, then sets
 ``STATUS.BUSY``, copies the configuration registers into the pipeline and
 scores every particle ``0`` to ``NUM_PART`` against every segment ``0`` to
-``NUM_SEG``. ``STATUS.BUSY`` falls, and ``FRAME_COUNT`` increments, when the
+``NUM_SEG``. ``STATUS.BUSY`` rises at the ``clk_core`` edge after the one at
+which the ``CTRL.START`` write is performed, unless the start waits for the
+load port. ``STATUS.BUSY`` falls, and ``FRAME_COUNT`` increments, when the
 last particle's score has entered the score FIFO. A start written while
 ``STATUS.BUSY`` is high is ignored and sets ``STATUS.START_ERR``. Registers
 written during a frame take effect at the next start. A start written while an
@@ -209,16 +212,17 @@ Addr   Name         Access Reset      Function
 
 Unused bits of NUM_PART, NUM_SEG and CONF_MIN read 0.
 
-==== =============== ==================================================================
+==== =============== ==========================================================================
 Bit  STATUS field    Meaning
-==== =============== ==================================================================
+==== =============== ==========================================================================
 0    BUSY            a frame runs (read only)
-1    TILE_IN_FRAME   a tile beat was accepted while BUSY was high (sticky)
+1    TILE_IN_FRAME   a tile beat was written to the banks while BUSY was high (sticky)
 2    TILE_ERR        ``tile_last`` and beat 1,023 did not coincide (sticky)
 3    LOAD_ERR        a load record had a length error (sticky)
 4    START_ERR       a start was written while BUSY was high (sticky)
-5    LOAD_OPEN       a load record is open (read only)
-==== =============== ==================================================================
+5    LOAD_OPEN       a load record is open (read only), that is, its header has been unpacked
+                     and its last beat not yet (beats held over a frame count once unpacked)
+==== =============== ==========================================================================
 
 Writing 1 to a sticky bit clears it. A sticky event in the same cycle as the
 clearing write sets the bit again.
@@ -241,9 +245,10 @@ Bits   Field      Meaning
 7:0    address    register address
 ====== ========== ===========================================================
 
-The data beat of a write access carries the write data, and that of a read
-response the read data. It is 0 in read accesses and write responses.
-``RING_NODE`` is a parameter of the top, 4'd5 by default.
+A response, *busy* answers included, carries ``RING_NODE`` and the write bit
+and address of its access. The data beat of a write access carries the write
+data, and that of a read response the read data. It is 0 in read accesses and
+write responses. ``RING_NODE`` is a parameter of the top, 4'd5 by default.
 
 The node forwards every message that is not an access to ``RING_NODE``,
 unchanged, responses to ``RING_NODE`` included. Forwarding takes two
@@ -270,10 +275,14 @@ most one cycle later. The master needs no idle beats for it.
 
 A read of a register returns the value it holds when the ``clk_core`` domain
 performs the access. A response with status *busy* or *core in reset*, and
-every write response, carries 0 in its data beat. From the data beat of an
-access at ``ring_in`` to the header of its response at ``ring_out`` takes 6
-``clk_ring`` cycles, or 7 when a synchroniser takes an extra cycle, and the
-bridge is free again 2 to 3 cycles after that.
+every write response, carries 0 in its data beat. At the rated clocks, the
+header of an access's response reaches ``ring_out`` 6 ``clk_ring`` cycles
+after the access's data beat at ``ring_in``, or 7 when the ``ring_in`` beat 4
+cycles after that data beat is the data beat of another message. The bridge
+performs an access whose header reaches ``ring_in`` 7 or more ``clk_ring``
+cycles after the data beat of the last access that it took, and answers an
+earlier one *busy*, whether that access's response left after 6 cycles or
+after 7.
 
 Resets
 ------
@@ -299,7 +308,9 @@ aborts any frame. The tile, pose and segment memories keep their contents.
 ``clk_core`` edge after ``rst_core_n`` falls until the third edge after it
 rises. The first two edges fill the synchroniser and the third clears the
 port registers. A tile or load beat accepted at that third edge is discarded
-with the reset, and beats accepted before it are still processed. Scores held
+with the reset, and beats accepted before it are still processed. A load
+record still open when the reset takes effect is dropped, and the next beat is
+taken as a header, so the source starts the record again. Scores held
 in the FIFO and the output register are lost. The ring keeps forwarding. An access that the core half of
 the bridge sees while the core is in reset is answered with status
 *core in reset* and performs nothing. An access that the core performed before
@@ -320,7 +331,10 @@ answered. Any other access in flight is not answered. It is performed if its
 request reached the core before the reset, and otherwise not, so the master
 must read back to find out. After the reset the bridge stays busy
 until the core half has dropped its acknowledge, and accesses in that window
-get status *busy*. The core domain and a running frame are not affected.
+get status *busy*. At the rated clocks this happens before the reset ends, so
+the first access that the rules allow after the reset (*Wismar-ELE
+integration notes*, Rules for the SoC) is performed. The core domain and a
+running frame are not affected.
 
 Scan
 ----

@@ -18,9 +18,9 @@ segments into the pose and segment buffers, then writes ``CTRL.START``. The
 sequencer walks the particles and, for each, the segments. Every
 (particle, segment) pair is one job for the transform unit, which moves both
 endpoints into the camera frame and forms the first sample and the step
-between samples. A four-entry pair queue decouples the transform unit from the
-projection lanes. The broadcast stage cuts each pair into groups of ``LANES``
-consecutive samples and hands them to the lanes, one group a cycle. Each lane
+between samples. The transform unit passes each pair to the broadcast through
+a four-entry pair queue. The broadcast stage cuts each pair into groups of
+``LANES`` consecutive samples and hands them to the lanes, one group a cycle. Each lane
 projects its sample into the image, reads the tile word that holds the pixel,
 and scores it. The accumulator adds the lanes' terms into the particle's
 24-bit score, and the particle's score goes into the score FIFO after its last
@@ -55,8 +55,11 @@ the broadcast every cycle while nothing stalls. The transform unit shares nine
 multipliers between the two endpoints and accepts one pair every two cycles.
 A pair of ``n`` samples occupies the lanes for ``ceil(n / LANES)`` cycles, so
 with two lanes pairs of 2 and 4 samples are limited by the transform unit and
-pairs of 8 and 16 by the lanes. The pair queue lets short pairs catch up while
-long ones run.
+pairs of 8 and 16 by the lanes. A pair takes one of four credits when it
+enters the transform unit and gives it back when the broadcast takes it from
+the queue, so the four entries include the pairs inside the transform unit and
+short pairs behind a long one catch up only in part (with two lanes, pairs of
+2, 2, 2, 2 and 16 samples take 16 cycles where the lanes need 12).
 
 The workload mix used for the rate figure is 10% 2-sample, 30% 4-sample, 40%
 8-sample and 20% 16-sample segments (26, 77, 102 and 51 of the 256), 7.78
@@ -131,8 +134,9 @@ Direction bin. The image direction of sample ``j`` is
 ``(du, dv) = (u_j - u_k, v_j - v_k)`` against its neighbour ``k``, which is
 sample ``j - 1``, and sample 1 for sample 0. The direction is *known* when the
 sample and its neighbour are both on the tile and ``(du, dv)`` is not
-``(0, 0)``. It is binned into eight bins of 22.5 degrees over 0 to 180
-degrees, with the tile's orientation bins defined the same way::
+``(0, 0)``. It is binned into eight bins of about 22.5 degrees over 0 to 180
+degrees, exactly by the rule below (53/128 stands for tan 22.5 degrees), and
+the tile's orientation bins are defined the same way::
 
     if dv < 0 or (dv == 0 and du < 0): du, dv = -du, -dv
     a = |du|, b = dv

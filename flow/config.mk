@@ -102,7 +102,8 @@ export POST_GLOBAL_ROUTE_TCL = $(ELE_FLOW)/scripts/grt_post.tcl
 # session of its own), on extracted parasitics with each mode at each corner
 # read as sign-off reads it, by threshold voltage swaps that leave the
 # routing as it is (run 14: hold at FF 9.0 ps short on SRAM write data pins
-# once extracted)
+# once extracted), and by a routed buffer in front of a register input that
+# the swaps leave under the leaf margin (run 39: tile port inputs at +3.5 ps)
 export ELE_ECO_HOLD_MARGIN   = 15
 export ELE_ECO_SETUP_FLOOR   = $(SETUP_SLACK_MARGIN)
 # Register clock leaves one threshold voltage step faster where their

@@ -94,16 +94,19 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Reports come from the placement gate, which saves about half a minute a stage
 export SKIP_REPORT_METRICS = 1
 
-# Global routing: the repair sees extra hold margin at the SRAM clock pins
+# Global routing: the repair sees extra hold margin at the SRAM clock pins,
+# and a register input that it leaves under the pad margin gets a buffer in
+# front of it (run 39: tile port inputs at +3.5 ps of hold at FF with
+# +45 ps of setup at SS, their data paths all at RVT)
 export PRE_GLOBAL_ROUTE_TCL  = $(ELE_FLOW)/scripts/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ELE_FLOW)/scripts/grt_post.tcl
+export ELE_PAD_HOLD_MARGIN   = 8
 
 # Hold repaired once more after detailed routing (route_hold.tcl, in a
 # session of its own), on extracted parasitics with each mode at each corner
 # read as sign-off reads it, by threshold voltage swaps that leave the
 # routing as it is (run 14: hold at FF 9.0 ps short on SRAM write data pins
-# once extracted), and by a routed buffer in front of a register input that
-# the swaps leave under the leaf margin (run 39: tile port inputs at +3.5 ps)
+# once extracted)
 export ELE_ECO_HOLD_MARGIN   = 15
 export ELE_ECO_SETUP_FLOOR   = $(SETUP_SLACK_MARGIN)
 # Register clock leaves one threshold voltage step faster where their

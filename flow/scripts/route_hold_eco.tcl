@@ -32,9 +32,6 @@
 # the margin, and the clock leaf buffers of registers that stay under the
 # leaf margin or arrive after the insertion bound at SS, each one threshold
 # voltage step faster where the scenes allow it (hasten_register_clocks).
-# Last, a register input still under the leaf margin gets a buffer in front
-# of it (route_hold_pad.tcl), whose nets are routed incrementally, and the
-# design is extracted and read again for the step's closing figures.
 #
 # Shared state lives in ::ele_eco. The step's settings have names of their
 # own, since the flow sets SETUP_SLACK_MARGIN and the like only for the
@@ -414,17 +411,13 @@ proc ::ele_eco::repair {mode_name} {
 
 # Extraction of a copy, in a session of its own (route_hold_extract.tcl)
 set ::ele_eco::copy $::env(RESULTS_DIR)/5_2_route_eco_copy.odb
+write_db $::ele_eco::copy
 set ::ele_eco::openroad openroad
 if {[info exists ::env(OPENROAD_EXE)]} { set ::ele_eco::openroad $::env(OPENROAD_EXE) }
-proc ::ele_eco::extract {log} {
-    variable copy
-    variable spef
-    variable openroad
-    write_db $copy
-    exec env ELE_ECO_DB=$copy ELE_ECO_SPEF=$spef $openroad -no_init -no_splash -exit -threads 1 \
-        $::env(ELE_FLOW)/scripts/route_hold_extract.tcl > $::env(RESULTS_DIR)/$log 2>@1
-}
-::ele_eco::extract 5_2_route_eco_extract.log
+exec env ELE_ECO_DB=$::ele_eco::copy ELE_ECO_SPEF=$::ele_eco::spef \
+    $::ele_eco::openroad -no_init -no_splash -exit -threads 1 \
+    $::env(ELE_FLOW)/scripts/route_hold_extract.tcl \
+    > $::env(RESULTS_DIR)/5_2_route_eco_extract.log 2>@1
 
 # The port budgets' reference registers, picked once for every later session
 set ::ele_eco::reference $::env(RESULTS_DIR)/5_2_port_reference.tcl
@@ -476,23 +469,7 @@ file delete $::ele_eco::copy
 ::ele_eco::hasten_sram_clocks all
 ::ele_eco::hasten_register_clocks
 ::ele_eco::report "after the threshold voltage swaps"
-
-# Hold pads, routed incrementally and extracted again
-source $::env(ELE_FLOW)/scripts/route_hold_pad.tcl
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-set ::ele_eco::padded [::ele_eco::pad_hold_endpoints]
-if {$::ele_eco::padded} {
-    ::ele_eco::route_pads
-    ::ele_eco::extract 5_2_route_pad_extract.log
-    ::ele_eco::load
-    ::ele_eco::report "after the hold pads, extracted again"
-} else {
-    global_route -end_incremental
-}
-file delete $::ele_eco::copy
 ::ele_eco::endpoints after
 puts "ECO: $::ele_eco::swaps data path cells one threshold voltage step slower,\
       $::ele_eco::hastened SRAM clock cells one step faster,\
-      $::ele_eco::leaves_hastened register clock leaf steps faster,\
-      $::ele_eco::padded hold pads"
+      $::ele_eco::leaves_hastened register clock leaf steps faster"

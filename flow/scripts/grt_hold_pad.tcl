@@ -6,15 +6,15 @@
 # hold buffers and the input buffer, every one a BUFx2 at RVT already, so
 # there nothing is left to slow: in run 39 tile_data[100] ended at +3.5 ps of
 # hold at FF with +45 ps of setup at SS, and a faster clock leaf took setup
-# on other bits of the same leaf under the floor. A BUFx2 adds about 11 to
-# 14 ps at FF and 15 to 26 ps at SS, by flavour. So a register input still
-# under the pad margin here gets one BUFx2 in front of it, placed beside it,
-# of the flavour (SLVT, LVT or RVT) that makes the smaller of its hold excess
-# over the pad margin and its setup excess over the setup margin as large as
-# it can be. Without a flavour that does better than no pad, the pad is
-# taken out again. The pad's two nets have no parasitics until they are
-# estimated again, so the choice reads the pad's delay without their wire;
-# the log gives every padded endpoint again once they are.
+# on other bits of the same leaf under the floor. So a register input still
+# under the pad margin here gets a BUFx2 in front of it, placed beside it.
+# The pads are legalised and routed first, since their nets' wire decides
+# their delay: chosen on the pad's cell alone, the first trial's pads came
+# out 6 to 9 ps slower at FF and 12 to 19 ps slower at SS once routed. Each
+# pad then takes the flavour (SLVT, LVT or RVT, one footprint) that makes the
+# smaller of its endpoint's hold excess over the pad margin and setup excess
+# over the setup margin as large as it can be, and a pad that no flavour
+# makes better than none is taken out again.
 
 namespace eval ::ele_pad {
     variable flavours {SL L R}
@@ -36,7 +36,8 @@ proc ::ele_pad::score {hold setup margin floor} {
     return [expr {min($hold - $margin, $setup - $floor)}]
 }
 
-proc ::ele_pad::remove {name driver_net load_pin} {
+proc ::ele_pad::remove {name load_pin} {
+    set driver_net [get_nets -of_objects [get_pins $name/A]]
     set pad_net [get_nets -of_objects [get_pins $name/Y]]
     disconnect_pin $pad_net $load_pin
     disconnect_pin $driver_net [get_pins $name/A]
@@ -46,32 +47,51 @@ proc ::ele_pad::remove {name driver_net load_pin} {
     connect_pin $driver_net $load_pin
 }
 
-proc ::ele_pad::insert {margin floor} {
-    variable flavours
-    variable pads
+# Candidates: register inputs under the margin, each with its slacks before
+# any pad
+proc ::ele_pad::candidates {margin} {
     set pins {}
     foreach path_end [sta::find_timing_paths -path_delay min -slack_max $margin \
                           -group_path_count 100000 -endpoint_path_count 1] {
         set pin [$path_end pin]
         if {[$pin is_top_level_port]} { continue }
         if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} { continue }
-        if {[lsearch -exact $pins [get_full_name $pin]] < 0} { lappend pins [get_full_name $pin] }
+        set name [get_full_name $pin]
+        if {![dict exists $pins $name]} { dict set pins $name [slacks $pin] }
     }
-    puts "Hold pads: [llength $pins] register inputs under $margin ps"
+    return $pins
+}
+
+# An RVT pad beside each candidate; returns {pad pin hold setup ...}
+proc ::ele_pad::insert {pins} {
+    set placed {}
     set index 0
-    foreach pin_name $pins {
+    dict for {pin_name before} $pins {
         set pin [get_pins $pin_name]
-        lassign [slacks $pin] hold setup
-        set best_score [score $hold $setup $margin $floor]
-        set best ""
         lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
         set driver_net [get_full_name [get_nets -of_objects $pin]]
         insert_buffer -buffer_cell [lindex [get_lib_cells BUFx2_ASAP7_75t_R] 0] -net $driver_net \
             -load_pins $pin -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name hold_pad_$index -net_name hold_pad_net_$index
+        incr index
         # the tool may add a suffix to the names given
         set pad_net [get_nets -of_objects $pin]
         set name [get_full_name [[lindex [get_pins -of_objects $pad_net -filter "direction == output"] 0] instance]]
+        lappend placed $name $pin_name {*}$before
+    }
+    return $placed
+}
+
+# Each routed pad's flavour by the score; returns the pads that no flavour
+# makes better than no pad
+proc ::ele_pad::choose {placed margin floor} {
+    variable flavours
+    variable pads
+    set useless {}
+    foreach {name pin_name hold setup} $placed {
+        set pin [get_pins $pin_name]
+        set best_score [score $hold $setup $margin $floor]
+        set best ""
         set readings {}
         foreach flavour $flavours {
             replace_cell [get_cells $name] BUFx2_ASAP7_75t_$flavour
@@ -84,18 +104,17 @@ proc ::ele_pad::insert {margin floor} {
             }
         }
         if {$best eq ""} {
-            remove $name $driver_net $pin
-            puts [format "Hold pad: none at %s (hold %.1f ps, setup %.1f ps; %s)" \
+            lappend useless $name $pin_name
+            puts [format "Hold pad: none at %s (hold %.1f ps, setup %.1f ps without; %s)" \
                 $pin_name $hold $setup [join $readings ", "]]
             continue
         }
         replace_cell [get_cells $name] BUFx2_ASAP7_75t_$best
         lappend pads $name $pin_name
-        incr index
-        puts [format "Hold pad: %s BUFx2 %s at %s (hold %.1f ps, setup %.1f ps; %s)" \
+        puts [format "Hold pad: %s BUFx2 %s at %s (hold %.1f ps, setup %.1f ps without; %s)" \
             $name $best $pin_name $hold $setup [join $readings ", "]]
     }
-    return [expr {[llength $pads] / 2}]
+    return $useless
 }
 
 proc ::ele_pad::report {} {

@@ -83,20 +83,29 @@ proc ::ele_pad::insert {pins} {
 }
 
 # Each routed pad's flavour by the score; returns the pads that no flavour
-# makes better than no pad
+# makes better than no pad. A swapped cell's nets lose their parasitics
+# until they are estimated again, so every pad takes one flavour at a time
+# and the parasitics are estimated before the slacks are read.
 proc ::ele_pad::choose {placed margin floor} {
     variable flavours
     variable pads
+    set readings [dict create]
+    foreach flavour $flavours {
+        foreach {name pin_name hold setup} $placed {
+            replace_cell [get_cells $name] BUFx2_ASAP7_75t_$flavour
+        }
+        estimate_parasitics -global_routing
+        foreach {name pin_name hold setup} $placed {
+            dict lappend readings $name $flavour {*}[slacks [get_pins $pin_name]]
+        }
+    }
     set useless {}
     foreach {name pin_name hold setup} $placed {
-        set pin [get_pins $pin_name]
         set best_score [score $hold $setup $margin $floor]
         set best ""
-        set readings {}
-        foreach flavour $flavours {
-            replace_cell [get_cells $name] BUFx2_ASAP7_75t_$flavour
-            lassign [slacks $pin] hold_now setup_now
-            lappend readings [format "%s %.1f/%.1f" $flavour $hold_now $setup_now]
+        set text {}
+        foreach {flavour hold_now setup_now} [dict get $readings $name] {
+            lappend text [format "%s %.1f/%.1f" $flavour $hold_now $setup_now]
             set now [score $hold_now $setup_now $margin $floor]
             if {$now > $best_score} {
                 set best_score $now
@@ -106,14 +115,15 @@ proc ::ele_pad::choose {placed margin floor} {
         if {$best eq ""} {
             lappend useless $name $pin_name
             puts [format "Hold pad: none at %s (hold %.1f ps, setup %.1f ps without; %s)" \
-                $pin_name $hold $setup [join $readings ", "]]
+                $pin_name $hold $setup [join $text ", "]]
             continue
         }
         replace_cell [get_cells $name] BUFx2_ASAP7_75t_$best
         lappend pads $name $pin_name
         puts [format "Hold pad: %s BUFx2 %s at %s (hold %.1f ps, setup %.1f ps without; %s)" \
-            $name $best $pin_name $hold $setup [join $readings ", "]]
+            $name $best $pin_name $hold $setup [join $text ", "]]
     }
+    estimate_parasitics -global_routing
     return $useless
 }
 

@@ -76,13 +76,12 @@ the budgets by its distance from the mean), and the views (``func`` SDCs at
 Main after release 1.4 carries four repairs (commits 5f57d50 and 65ce913):
 the sequencer copies the frame size at the start, the ring node keeps every
 message whole at a ring reset, ``shift`` times ``scan_en`` as data, and the
-SRAMs' setup and hold checks are derated by 10%. Their first layout, run 39
-(``runs/repair_run_39.rst``), misses the hold margin below (+3.53 ps at FF
-on ``tile_data[100]``), so they are not released and the tables here are
-release 1.4's. Read with the repaired constraints, release 1.4's layout keeps
-+19.6 ps of hold at FF from ``scan_en`` to every test enable and +26.1 ps at
-the SRAM pins, whose worst setup at SS is +94.2 ps (``make
-scan-sram-timing``).
+SRAMs' setup and hold checks are derated by 10%. Their layout, run 41
+(commit 6202238, ``runs/repair_run_41.rst``), passes sign-off but misses the
+hold margin below (+4.71 ps at FF on ``tile_data[50]``), so they are not
+released and the port tables here are release 1.4's. Run 41 keeps +29.5 ps
+of hold at FF from ``scan_en`` to every test enable and +38.8 ps at the SRAM
+pins, whose worst setup at SS is +115.8 ps (``make scan-sram-timing``).
 
 Hold margin inside the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -92,17 +91,21 @@ block's own sign-off, so the block keeps at least 6 ps of hold in every mode
 and corner. The table gives the worst hold slack of the block's sign-off
 (register and input paths; outputs are judged at the top's receivers):
 
-====== ====== ===================== ===================== ===================== =====================
-Mode   Corner Release 1.1 (run 17)  Release 1.2 (run 22)  Release 1.3 (run 26)  Release 1.4 (run 37)
-====== ====== ===================== ===================== ===================== =====================
-func   SS     +25.5 ps              +31.7 ps              +22.1 ps              +21.7 ps
-func   TT     +20.1 ps              +21.9 ps              +16.2 ps              +19.3 ps
-func   FF     +8.0 ps               +10.7 ps              +8.2 ps               +6.3 ps
-shift  SS     +25.5 ps              +31.7 ps              +22.1 ps              +21.7 ps
-shift  TT     +14.4 ps              +21.9 ps              +16.2 ps              +19.3 ps
-shift  FF     +3.2 ps               +10.7 ps              +8.2 ps               +6.3 ps
-====== ====== ===================== ===================== ===================== =====================
+====== ====== ===================== ===================== ===================== ===================== =====================
+Mode   Corner Release 1.1 (run 17)  Release 1.2 (run 22)  Release 1.3 (run 26)  Release 1.4 (run 37)  Main (run 41)
+====== ====== ===================== ===================== ===================== ===================== =====================
+func   SS     +25.5 ps              +31.7 ps              +22.1 ps              +21.7 ps              +26.7 ps
+func   TT     +20.1 ps              +21.9 ps              +16.2 ps              +19.3 ps              +17.1 ps
+func   FF     +8.0 ps               +10.7 ps              +8.2 ps               +6.3 ps               +4.7 ps
+shift  SS     +25.5 ps              +31.7 ps              +22.1 ps              +21.7 ps              +26.7 ps
+shift  TT     +14.4 ps              +21.9 ps              +16.2 ps              +19.3 ps              +17.1 ps
+shift  FF     +3.2 ps               +10.7 ps              +8.2 ps               +6.3 ps               +4.7 ps
+====== ====== ===================== ===================== ===================== ===================== =====================
 
+Main's layout (run 41) leaves 4.7 ps at FF on ``tile_data[50]`` and
+5.2 ps on ``tile_data[3]``, under the margin, and at least 8.0 ps on every
+other path, so a top that times main flat should expect hold misses on
+those two inputs unless its own wires add delay there.
 Release 1.4 (run 37) leaves at least 6.3 ps everywhere, 0.3 ps above
 the margin; its worst paths at FF are ``tile_data`` inputs into their first
 registers (``tile_data[31]`` at 6.27 ps, ``tile_data[126]`` at 7.0 ps), whose
@@ -117,6 +120,42 @@ FF are the load and tile input ports into their first registers
 ``rst_core_n`` into its synchroniser in ``shift`` at FF, so a top that times
 that release flat should expect a hold miss there unless its own reset path
 adds delay.
+
+Main's layout (run 41) is not released, but a top that takes it can read
+its port requirements here, from flat timing of run 41's final database as
+``make check-views`` reads it, beside release 1.4's (run 37). Its ``load_*``
+and ``scan_in`` inputs need 36.5 and 32.2 ps less hold at SS, and
+``rst_ring_n`` asks 91.8 ps more setup at SS (111.2 ps), as it did on run
+39's layout (110.5 ps). Its views pass ``make check-views`` (713 items).
+
+=========== ================== ======= ======= ======= ======= ======= =======
+Requirement Ports              SS r37  SS r41  change  FF r37  FF r41  change
+=========== ================== ======= ======= ======= ======= ======= =======
+hold        ``tile_*``         174.1   173.6   -0.5    129.1   128.0   -1.1   
+hold        ``load_*``         158.6   122.0   -36.5   119.1   106.3   -12.7  
+hold        ``score_ready``    174.8   155.0   -19.8   119.4   110.2   -9.1   
+hold        ``ring_in_*``      30.9    29.7    -1.2    35.5    33.6    -1.9   
+hold        ``scan_in``        194.6   162.3   -32.2   121.4   110.6   -10.7  
+setup       ``tile_*``         -105.4  -100.3  +5.1    -89.5   -86.5   +3.0   
+setup       ``load_*``         -76.3   -43.8   +32.5   -79.7   -71.1   +8.6   
+setup       ``score_ready``    20.1    22.9    +2.8    -21.0   -18.9   +2.1   
+setup       ``ring_in_*``      29.9    15.6    -14.3   -5.9    -6.5    -0.6   
+setup       ``scan_in``        -12.7   -24.5   -11.8   -3.7    -10.9   -7.2   
+setup       ``rst_core_n``     -134.0  -93.6   +40.3   -93.4   -68.7   +24.7  
+setup       ``rst_ring_n``     19.4    111.2   +91.8   -5.6    36.7    +42.3  
+latest      ``tile_ready``     416.2   408.7   -7.5    243.6   240.0   -3.6   
+latest      ``load_ready``     475.0   456.0   -19.0   283.8   274.8   -9.0   
+latest      ``score_*``        464.9   418.8   -46.1   263.8   239.8   -23.9  
+latest      ``ring_out_*``     327.9   309.2   -18.7   170.8   164.8   -6.0   
+latest      ``scan_out``       544.2   537.5   -6.7    317.7   315.9   -1.8   
+earliest    ``tile_ready``     391.4   384.9   -6.5    233.2   229.5   -3.6   
+earliest    ``load_ready``     447.3   430.1   -17.3   270.4   261.5   -8.9   
+earliest    ``score_*``        369.9   357.0   -12.9   219.0   212.4   -6.6   
+earliest    ``ring_out_*``     230.9   247.4   +16.5   131.7   137.4   +5.8   
+earliest    ``scan_out``       286.5   309.2   +22.7   163.4   176.8   +13.4  
+=========== ================== ======= ======= ======= ======= ======= =======
+
+All figures in ps.
 
 Against release 1.3, the models of release 1.4 (run 37) move the
 latest ``clk_core`` insertion delay from 301.0 to 294.5 ps at SS and from
@@ -381,20 +420,20 @@ Read by OpenSTA on ``ele.v`` with the corner's SPEF, each hand-off SDC gives
 the same worst slack as the flow SDC, and leaves no endpoint unconstrained
 that the flow SDC constrains:
 
-====== ====== =========== ================ ================ ================ ================
+====== ====== ============ ================ ================ ================ ================
 Views  Period Mode, corner Setup, flow (ps) Setup, hand-off  Hold, flow (ps)  Hold, hand-off
-====== ====== =========== ================ ================ ================ ================
-1.3    1000   func SS     51.433           51.432           22.125           22.125
-1.3    1000   func FF     200.328          200.325          8.172            8.176
-1.3    1000   shift SS    313.906          313.906          22.125           22.125
-1.3    1000   shift FF    652.429          652.429          8.172            8.176
-r37    909    func SS     11.592           11.594           21.729           21.729
-r37    909    func FF     122.510          122.506          6.267            6.269
-r37    909    shift SS    244.155          244.155          21.729           21.729
-r37    909    shift FF    573.239          573.239          6.267            6.269
-r37    1000   func SS     102.592          102.594          21.729           21.729
-r37    1000   func FF     213.510          213.506          6.267            6.269
-====== ====== =========== ================ ================ ================ ================
+====== ====== ============ ================ ================ ================ ================
+1.3    1000   func SS      51.433           51.432           22.125           22.125
+1.3    1000   func FF      200.328          200.325          8.172            8.176
+1.3    1000   shift SS     313.906          313.906          22.125           22.125
+1.3    1000   shift FF     652.429          652.429          8.172            8.176
+r37    909    func SS      11.592           11.594           21.729           21.729
+r37    909    func FF      122.510          122.506          6.267            6.269
+r37    909    shift SS     244.155          244.155          21.729           21.729
+r37    909    shift FF     573.239          573.239          6.267            6.269
+r37    1000   func SS      102.592          102.594          21.729           21.729
+r37    1000   func FF      213.510          213.506          6.267            6.269
+====== ====== ============ ================ ================ ================ ================
 
 These sessions read the sequential libraries as the flow and sign-off do,
 with the clock gate's falling arc mended, so that a gate whose test enable

@@ -438,6 +438,17 @@ clock tree. Overflow, DRC and routed figures follow from global routing on.
      - 86,416
      - 11,920
      - ``repair_run_39.rst``
+   * - 41
+     - 6202238 (stages to the tree from run 39)
+     - the four repairs with hold pads at global routing, global routing on ten threads; ``SIGNOFF PASS``, wrote ``signoff.csv``; hold at FF under the 6 ps margin on two unpadded tile inputs
+     - +10.1 (func, SS), +193.0 (shift, SS); +101.1 (func, SS) read at 1000 ps
+     - 0
+     - +4.7 (func and shift, FF); +17.1 TT, +26.7 SS
+     - 0
+     - 0
+     - 86,443
+     - 11,922
+     - ``repair_run_41.rst``
 
 Figures marked * count every cell on a row, taps included, as the early
 sign-off run or the detailed placer reported them.
@@ -525,7 +536,15 @@ sign-off run failed only the record, on the timed endpoints and exceptions
 that the constraint repairs move, but hold at FF came out at +3.5 ps on the
 ``tile_data`` inputs, under the 6 ps margin that release 1.4 keeps, so it
 is not released. Run 40 took the same commit to global routing on ten
-threads and repeated run 39's tree stage and global routing exactly.
+threads and repeated run 39's tree stage and global routing exactly. Run 41
+took run 39's tree stage on with hold pads, a buffer in front of each
+register input that global routing's repair leaves under 8 ps of hold: 27
+tile inputs got one, and the layout passes sign-off, but two tile inputs
+that global routing put just over 8 ps end at +4.7 and +5.2 ps of hold at
+FF, so main is still not released. Its first try put the pads in after
+detailed routing, and the incremental detailed route stopped on a pin
+without an access point; its second chose the pads' flavours before
+routing them and was stopped at global routing.
 
 RTL freeze
 ----------
@@ -554,15 +573,17 @@ The outline that 54% starting utilisation gives for the frozen netlist (3:2,
 scan flops and taps counted) is a core of 233.334 x 155.520 um in a die of
 237.654 x 159.840 um, 37,987 um2.
 
-``signoff.csv`` holds the main figures of run 37's sign-off run at 909 ps,
-as ``signoff run signoff/ele.toml --record`` wrote them in run 37's
+``signoff.csv`` holds the main figures of run 41's sign-off run at 909 ps,
+as ``signoff run signoff/ele.toml --record`` wrote them in run 41's
 checkout (it ended ``SIGNOFF PASS``, 28 passed, with ``record`` not
 applicable as it writes the record); the ``record`` check compares later
-runs with it. Before that it held run 25's figures at 1000 ps, as
-``--record`` wrote them in run 25's clone, which run 26's sign-off run
-passed (16 of 16), and before them run 22's figures, which run 25's first sign-off run failed on
+runs with it. Before that it held run 37's figures, which run 38 (release
+1.4) passed 16 of 16 and run 39 failed on timed endpoints and exceptions
+only, the two figures that main's constraint repairs move; before them run
+25's figures at 1000 ps, which run 26's sign-off run passed (16 of 16), and
+before them run 22's figures, which run 25's first sign-off run failed on
 power and wire length only, and before them run 17's and run 11's.
 ``block_figures.txt`` and ``stall_broadcast.txt`` are written by
-``scripts/figures.py`` from run 37's layout and sign-off parasitics, which
-run 38 repeated, and ``layout.png`` is ``make picture`` on run 38's final
-database, the same file as run 37's.
+``scripts/figures.py`` from run 41's layout and sign-off parasitics, and
+``layout.png`` is ``make picture`` on run 41's final database; release
+1.4's are in its commit (133de77).

@@ -79,7 +79,8 @@ message whole at a ring reset, ``shift`` times ``scan_en`` as data, and the
 SRAMs' setup and hold checks are derated by 10%. Their layout, run 41
 (commit 6202238, ``runs/repair_run_41.rst``), passes sign-off but misses the
 hold margin below (+4.71 ps at FF on ``tile_data[50]``), so they are not
-released and the port tables here are release 1.4's. Run 41 keeps +29.5 ps
+released. The tables here are release 1.4's, except the hold table's last
+column and the table of main's port requirements. Run 41 keeps +29.5 ps
 of hold at FF from ``scan_en`` to every test enable and +38.8 ps at the SRAM
 pins, whose worst setup at SS is +115.8 ps (``make scan-sram-timing``).
 

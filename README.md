@@ -26,7 +26,8 @@ a clean clone (`make release-check NUM_CORES=10`, `runs/release_run_38.rst`).**
 The `clk_core` period is set once, in `design.json` (909 ps), and synthesis,
 the flow, both constraint files and the views read it there. Run 38's
 sign-off run at 909 ps ended `SIGNOFF PASS ele: 29 passed`, its record
-check 16 of 16 against `runs/signoff.csv`, which run 37 wrote, and
+check 16 of 16 against the record that run 37 wrote (in release 1.4's
+commit), and
 `--release` in the same clone ended the same; every own check, the views
 and the hold step's correlation pass on it. Every stage
 repeated run 37 (commit 8d93a88, whose design, constraints and flow release
@@ -50,7 +51,8 @@ the record in `runs/signoff.csv`, with setup at SS +10.1 ps, hold at FF
 hold step's correlation pass on it. It misses one bar that release 1.4
 met, the 6 ps hold margin for flat timing at a top: `tile_data[50]` and
 `tile_data[3]` end at +4.7 and +5.2 ps at FF, two tile inputs that global
-routing estimated at 7.8 and 8.0 ps and so did not pad (`hold-margin` in
+routing's estimate put just over 8 ps when the pads were chosen, so that
+they got none (`hold-margin` in
 `signoff/pending`; run 39, without the pads, had +3.5 ps). Main is
 therefore not released, release 1.4 stays the released design, and the
 targets table gives release 1.4's figures, with main's beside them where

@@ -201,7 +201,7 @@ It checks the generated cases against the model, runs `signoff run
 signoff/ele.toml --only lock,design,bench,mutants,coverage`, takes the design
 through detailed placement with the placement gate and the floorplan and scan
 check (`make ci-place`), and runs `signoff run --early` on the placed
-database. A CI run from a clean clone with an empty home folder took 13 minutes on four threads at commit 078905d, 39 minutes at commit e524302 while a detailed route ran beside it, 39 minutes at commit 7c8cce6 beside run 14's placement and tree stages, 41 minutes at commit 2bcad4c beside run 15's detailed routing, 43 minutes at commit 7fcf484 beside run 15's own checks and views, 40 minutes at commit 38a1a0c beside run 17's first stages, 40 minutes at commit fa0f20e beside run 17's further sign-off runs, 29 minutes at commit a327b8a beside run 20's first stages, 30 minutes at commit e74c8b1 beside run 21's detailed routing, 35 minutes at commit 9c9ed06 on three cores beside run 22's first stages, 24 minutes at commit d59b505 beside run 25's global and detailed routing, 26 minutes at commit e71e42e beside run 26's first stages, 29 minutes at commit 8d93a88 beside run 37's detailed routing, 43 minutes at commit 9b2c462 beside run 37's `--release` sign-off run, 22 minutes at commit 65ce913 beside run 39's detailed routing, 18 minutes at commit f13c332, and 17 minutes at commit e1f6b73 beside run 41's first hold step.
+database. A CI run from a clean clone with an empty home folder took 13 minutes on four threads at commit 078905d, 39 minutes at commit e524302 while a detailed route ran beside it, 39 minutes at commit 7c8cce6 beside run 14's placement and tree stages, 41 minutes at commit 2bcad4c beside run 15's detailed routing, 43 minutes at commit 7fcf484 beside run 15's own checks and views, 40 minutes at commit 38a1a0c beside run 17's first stages, 40 minutes at commit fa0f20e beside run 17's further sign-off runs, 29 minutes at commit a327b8a beside run 20's first stages, 30 minutes at commit e74c8b1 beside run 21's detailed routing, 35 minutes at commit 9c9ed06 on three cores beside run 22's first stages, 24 minutes at commit d59b505 beside run 25's global and detailed routing, 26 minutes at commit e71e42e beside run 26's first stages, 29 minutes at commit 8d93a88 beside run 37's detailed routing, 43 minutes at commit 9b2c462 beside run 37's `--release` sign-off run, 22 minutes at commit 65ce913 beside run 39's detailed routing, 18 minutes at commit f13c332, 17 minutes at commit e1f6b73 beside run 41's first hold step, and 18 minutes at commit 94376a9 beside run 42's detailed routing.
 
 The whole build is
 

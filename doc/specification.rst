@@ -366,10 +366,10 @@ the worst setup slack stays above the setup floor, the worst hold slack
 does not fall while under 8 ps, and no more endpoints end up under 8 ps.
 After routing, a path whose cells are all RVT already, such as a tile
 input's hold buffers and input buffer, has no cell left to slow. So global
-routing ends by
-putting a BUFx2 beside each register input that its hold repair leaves
-under 8 ps, routing it, and giving it the flavour that best balances the
-endpoint's hold excess over 8 ps against its setup excess over 10 ps.
+routing ends by putting a BUFx2 beside each register input that its hold
+repair leaves under 8 ps, routing it, and giving it the flavour that best
+balances the endpoint's hold excess over 8 ps against its setup excess over
+10 ps.
 
 Stage budget
 ------------

@@ -97,10 +97,12 @@ export SKIP_REPORT_METRICS = 1
 # Global routing: the repair sees extra hold margin at the SRAM clock pins,
 # and a register input that it leaves under the pad margin gets a buffer in
 # front of it (run 39: tile port inputs at +3.5 ps of hold at FF with
-# +45 ps of setup at SS, their data paths all at RVT)
+# +45 ps of setup at SS, their data paths all at RVT). The margin allows
+# for the estimate's error at the tile inputs: at 8 ps, two inputs just over
+# it ended at +4.7 and +5.2 ps once extracted (run 41).
 export PRE_GLOBAL_ROUTE_TCL  = $(ELE_FLOW)/scripts/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ELE_FLOW)/scripts/grt_post.tcl
-export ELE_PAD_HOLD_MARGIN   = 8
+export ELE_PAD_HOLD_MARGIN   = 12
 
 # Hold repaired once more after detailed routing (route_hold.tcl, in a
 # session of its own), on extracted parasitics with each mode at each corner

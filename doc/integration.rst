@@ -76,13 +76,13 @@ the budgets by its distance from the mean), and the views (``func`` SDCs at
 Main after release 1.4 carries four repairs (commits 5f57d50 and 65ce913):
 the sequencer copies the frame size at the start, the ring node keeps every
 message whole at a ring reset, ``shift`` times ``scan_en`` as data, and the
-SRAMs' setup and hold checks are derated by 10%. Their layout, run 41
-(commit 6202238, ``runs/repair_run_41.rst``), passes sign-off but misses the
-hold margin below (+4.71 ps at FF on ``tile_data[50]``), so they are not
+SRAMs' setup and hold checks are derated by 10%. Their layout, run 42
+(commit 40f0d15, ``runs/repair_run_42.rst``), passes sign-off and keeps the
+hold margin below, but has not been built from a clean clone, so it is not
 released. The tables here are release 1.4's, except the hold table's last
-column and the table of main's port requirements. Run 41 keeps +29.5 ps
-of hold at FF from ``scan_en`` to every test enable and +38.8 ps at the SRAM
-pins, whose worst setup at SS is +115.8 ps (``make scan-sram-timing``).
+column and the table of main's port requirements. Run 42 keeps +30.0 ps of
+hold at FF from ``scan_en`` to every test enable and +38.8 ps at the SRAM
+pins, whose worst setup at SS is +120.0 ps (``make scan-sram-timing``).
 
 Hold margin inside the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -93,20 +93,19 @@ and corner. The table gives the worst hold slack of the block's sign-off
 (register and input paths; outputs are judged at the top's receivers):
 
 ====== ====== ===================== ===================== ===================== ===================== =====================
-Mode   Corner Release 1.1 (run 17)  Release 1.2 (run 22)  Release 1.3 (run 26)  Release 1.4 (run 37)  Main (run 41)
+Mode   Corner Release 1.1 (run 17)  Release 1.2 (run 22)  Release 1.3 (run 26)  Release 1.4 (run 37)  Main (run 42)
 ====== ====== ===================== ===================== ===================== ===================== =====================
-func   SS     +25.5 ps              +31.7 ps              +22.1 ps              +21.7 ps              +26.7 ps
-func   TT     +20.1 ps              +21.9 ps              +16.2 ps              +19.3 ps              +17.1 ps
-func   FF     +8.0 ps               +10.7 ps              +8.2 ps               +6.3 ps               +4.7 ps
-shift  SS     +25.5 ps              +31.7 ps              +22.1 ps              +21.7 ps              +26.7 ps
-shift  TT     +14.4 ps              +21.9 ps              +16.2 ps              +19.3 ps              +17.1 ps
-shift  FF     +3.2 ps               +10.7 ps              +8.2 ps               +6.3 ps               +4.7 ps
+func   SS     +25.5 ps              +31.7 ps              +22.1 ps              +21.7 ps              +27.9 ps
+func   TT     +20.1 ps              +21.9 ps              +16.2 ps              +19.3 ps              +21.2 ps
+func   FF     +8.0 ps               +10.7 ps              +8.2 ps               +6.3 ps               +10.3 ps
+shift  SS     +25.5 ps              +31.7 ps              +22.1 ps              +21.7 ps              +27.9 ps
+shift  TT     +14.4 ps              +21.9 ps              +16.2 ps              +19.3 ps              +21.2 ps
+shift  FF     +3.2 ps               +10.7 ps              +8.2 ps               +6.3 ps               +10.3 ps
 ====== ====== ===================== ===================== ===================== ===================== =====================
 
-Main's layout (run 41) leaves 4.7 ps at FF on ``tile_data[50]`` and
-5.2 ps on ``tile_data[3]``, under the margin, and at least 8.0 ps on every
-other path, so a top that times main flat should expect hold misses on
-those two inputs unless its own wires add delay there.
+Main's layout (run 42) leaves at least 10.3 ps everywhere; its worst
+paths at FF are ``tile_data`` inputs into their first registers
+(``tile_data[89]`` at 10.27 ps, ``tile_data[7]`` at 11.3 ps).
 Release 1.4 (run 37) leaves at least 6.3 ps everywhere, 0.3 ps above
 the margin; its worst paths at FF are ``tile_data`` inputs into their first
 registers (``tile_data[31]`` at 6.27 ps, ``tile_data[126]`` at 7.0 ps), whose
@@ -122,38 +121,38 @@ FF are the load and tile input ports into their first registers
 that release flat should expect a hold miss there unless its own reset path
 adds delay.
 
-Main's layout (run 41) is not released, but a top that takes it can read
-its port requirements here, from flat timing of run 41's final database as
-``make check-views`` reads it, beside release 1.4's (run 37). Its ``load_*``
-and ``scan_in`` inputs need 36.5 and 32.2 ps less hold at SS, and
-``rst_ring_n`` asks 91.8 ps more setup at SS (111.2 ps), as it did on run
-39's layout (110.5 ps). Its views pass ``make check-views`` (713 items).
+Main's layout (run 42) is not released, but a top that takes it can read
+its port requirements here, from flat timing of run 42's final database as
+``make check-views`` reads it, beside release 1.4's (run 37). Its tile
+inputs need 13.8 ps less hold at SS, its ``load_*`` and ``scan_in`` inputs
+37.6 and 30.6 ps less, and ``rst_ring_n`` asks 91.6 ps more setup at SS
+(111.1 ps). Its views pass ``make check-views`` (713 items).
 
 =========== ================== ======= ======= ======= ======= ======= =======
-Requirement Ports              SS r37  SS r41  change  FF r37  FF r41  change
+Requirement Ports              SS r37  SS r42  change  FF r37  FF r42  change
 =========== ================== ======= ======= ======= ======= ======= =======
-hold        ``tile_*``         174.1   173.6   -0.5    129.1   128.0   -1.1   
-hold        ``load_*``         158.6   122.0   -36.5   119.1   106.3   -12.7  
-hold        ``score_ready``    174.8   155.0   -19.8   119.4   110.2   -9.1   
-hold        ``ring_in_*``      30.9    29.7    -1.2    35.5    33.6    -1.9   
-hold        ``scan_in``        194.6   162.3   -32.2   121.4   110.6   -10.7  
-setup       ``tile_*``         -105.4  -100.3  +5.1    -89.5   -86.5   +3.0   
-setup       ``load_*``         -76.3   -43.8   +32.5   -79.7   -71.1   +8.6   
-setup       ``score_ready``    20.1    22.9    +2.8    -21.0   -18.9   +2.1   
-setup       ``ring_in_*``      29.9    15.6    -14.3   -5.9    -6.5    -0.6   
-setup       ``scan_in``        -12.7   -24.5   -11.8   -3.7    -10.9   -7.2   
-setup       ``rst_core_n``     -134.0  -93.6   +40.3   -93.4   -68.7   +24.7  
-setup       ``rst_ring_n``     19.4    111.2   +91.8   -5.6    36.7    +42.3  
-latest      ``tile_ready``     416.2   408.7   -7.5    243.6   240.0   -3.6   
-latest      ``load_ready``     475.0   456.0   -19.0   283.8   274.8   -9.0   
-latest      ``score_*``        464.9   418.8   -46.1   263.8   239.8   -23.9  
-latest      ``ring_out_*``     327.9   309.2   -18.7   170.8   164.8   -6.0   
-latest      ``scan_out``       544.2   537.5   -6.7    317.7   315.9   -1.8   
-earliest    ``tile_ready``     391.4   384.9   -6.5    233.2   229.5   -3.6   
-earliest    ``load_ready``     447.3   430.1   -17.3   270.4   261.5   -8.9   
-earliest    ``score_*``        369.9   357.0   -12.9   219.0   212.4   -6.6   
-earliest    ``ring_out_*``     230.9   247.4   +16.5   131.7   137.4   +5.8   
-earliest    ``scan_out``       286.5   309.2   +22.7   163.4   176.8   +13.4  
+hold        ``tile_*``         174.1   160.3   -13.8   129.1   122.1   -7.0   
+hold        ``load_*``         158.6   121.0   -37.6   119.1   106.1   -12.9  
+hold        ``score_ready``    174.8   155.2   -19.6   119.4   110.1   -9.3   
+hold        ``ring_in_*``      30.9    28.8    -2.0    35.5    32.8    -2.8   
+hold        ``scan_in``        194.6   164.0   -30.6   121.4   109.8   -11.6  
+setup       ``tile_*``         -105.4  -99.5   +5.9    -89.5   -86.6   +2.9   
+setup       ``load_*``         -76.3   -43.0   +33.3   -79.7   -70.9   +8.8   
+setup       ``score_ready``    20.1    21.9    +1.8    -21.0   -19.1   +1.8   
+setup       ``ring_in_*``      29.9    15.5    -14.4   -5.9    -6.5    -0.6   
+setup       ``scan_in``        -12.7   -25.6   -12.9   -3.7    -11.8   -8.1   
+setup       ``rst_core_n``     -134.0  -95.6   +38.3   -93.4   -69.6   +23.8  
+setup       ``rst_ring_n``     19.4    111.1   +91.6   -5.6    36.5    +42.1  
+latest      ``tile_ready``     416.2   409.1   -7.1    243.6   239.7   -3.9   
+latest      ``load_ready``     475.0   457.8   -17.2   283.8   275.7   -8.1   
+latest      ``score_*``        464.9   419.8   -45.1   263.8   240.0   -23.8  
+latest      ``ring_out_*``     327.9   311.2   -16.7   170.8   164.7   -6.1   
+latest      ``scan_out``       544.2   538.4   -5.7    317.7   316.8   -0.9   
+earliest    ``tile_ready``     391.4   385.0   -6.4    233.2   229.4   -3.8   
+earliest    ``load_ready``     447.3   432.2   -15.1   270.4   262.6   -7.8   
+earliest    ``score_*``        369.9   356.5   -13.4   219.0   211.9   -7.1   
+earliest    ``ring_out_*``     230.9   247.1   +16.2   131.7   137.3   +5.6   
+earliest    ``scan_out``       286.5   310.0   +23.5   163.4   176.9   +13.6  
 =========== ================== ======= ======= ======= ======= ======= =======
 
 All figures in ps.

@@ -367,9 +367,10 @@ does not fall while under 8 ps, and no more endpoints end up under 8 ps.
 After routing, a path whose cells are all RVT already, such as a tile
 input's hold buffers and input buffer, has no cell left to slow. So global
 routing ends by putting a BUFx2 beside each register input that its hold
-repair leaves under 8 ps, routing it, and giving it the flavour that best
-balances the endpoint's hold excess over 8 ps against its setup excess over
-10 ps.
+repair leaves under 12 ps, routing it, and giving it the flavour that best
+balances the endpoint's hold excess over 12 ps against its setup excess over
+10 ps. The 12 ps allow for global routing's estimate, which missed the
+extracted hold at the tile inputs by up to 3 ps either way.
 
 Stage budget
 ------------
@@ -394,8 +395,8 @@ inputs, whose 650 ps outside budget leaves 259 ps inside, needed the two
 changes of the clock trees and the shift hold repair below to reach +8.4 ps
 at the tree stage (``runs/grade_trial.rst``). At sign-off they are the worst
 paths of the block, +11.6 ps of setup at SS and +6.3 ps of hold at FF (run
-37, ``runs/grade_run_37.rst``), and on main's layout +10.1 ps and +4.7 ps,
-under the 6 ps hold margin (run 41, ``runs/repair_run_41.rst``).
+37, ``runs/grade_run_37.rst``), and on main's layout +11.0 ps and
++10.3 ps (run 42, ``runs/repair_run_42.rst``).
 
 Floorplan
 ---------

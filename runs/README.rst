@@ -449,6 +449,17 @@ clock tree. Overflow, DRC and routed figures follow from global routing on.
      - 86,443
      - 11,922
      - ``repair_run_41.rst``
+   * - 42
+     - 40f0d15 (stages to the tree from run 39)
+     - run 41 with the pad margin at 12 ps, global and detailed routing on six threads; ``SIGNOFF PASS``, wrote ``signoff.csv``; every bar of release 1.4 kept
+     - +11.0 (func, SS), +200.8 (shift, SS); +101.9 (func, SS) read at 1000 ps
+     - 0
+     - +10.3 (func and shift, FF); +21.2 TT, +27.9 SS
+     - 0
+     - 0
+     - 86,454
+     - 11,923
+     - ``repair_run_42.rst``
 
 Figures marked * count every cell on a row, taps included, as the early
 sign-off run or the detailed placer reported them.
@@ -544,7 +555,10 @@ that global routing put just over 8 ps end at +4.7 and +5.2 ps of hold at
 FF, so main is still not released. Its first try put the pads in after
 detailed routing, and the incremental detailed route stopped on a pin
 without an access point; its second chose the pads' flavours before
-routing them and was stopped at global routing.
+routing them and was stopped at global routing. Run 42 raised the pad
+margin to 12 ps, for global routing's error at the tile inputs: 38 pads
+went in, and the layout passes sign-off with +10.3 ps of hold at FF and
++11.0 ps of setup at SS, keeping every bar that release 1.4 met.
 
 RTL freeze
 ----------
@@ -573,17 +587,17 @@ The outline that 54% starting utilisation gives for the frozen netlist (3:2,
 scan flops and taps counted) is a core of 233.334 x 155.520 um in a die of
 237.654 x 159.840 um, 37,987 um2.
 
-``signoff.csv`` holds the main figures of run 41's sign-off run at 909 ps,
-as ``signoff run signoff/ele.toml --record`` wrote them in run 41's
+``signoff.csv`` holds the main figures of run 42's sign-off run at 909 ps,
+as ``signoff run signoff/ele.toml --record`` wrote them in run 42's
 checkout (it ended ``SIGNOFF PASS``, 28 passed, with ``record`` not
 applicable as it writes the record); the ``record`` check compares later
-runs with it. Before that it held run 37's figures, which run 38 (release
-1.4) passed 16 of 16 and run 39 failed on timed endpoints and exceptions
-only, the two figures that main's constraint repairs move; before them run
-25's figures at 1000 ps, which run 26's sign-off run passed (16 of 16), and
-before them run 22's figures, which run 25's first sign-off run failed on
+runs with it. Before that it held run 41's figures, and before them run
+37's, which run 38 (release 1.4) passed 16 of 16 and run 39 failed on timed
+endpoints and exceptions only, the two figures that main's constraint
+repairs move; before them run 25's figures at 1000 ps, which run 26's
+sign-off run passed (16 of 16), and before them run 22's figures, which run 25's first sign-off run failed on
 power and wire length only, and before them run 17's and run 11's.
 ``block_figures.txt`` and ``stall_broadcast.txt`` are written by
-``scripts/figures.py`` from run 41's layout and sign-off parasitics, and
-``layout.png`` is ``make picture`` on run 41's final database; release
+``scripts/figures.py`` from run 42's layout and sign-off parasitics, and
+``layout.png`` is ``make picture`` on run 42's final database; release
 1.4's are in its commit (133de77).

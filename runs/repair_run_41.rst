@@ -11,8 +11,8 @@ whose flow differs only in the pads. Its stages up to the clock tree are
 run 39's, taken over as they were (four threads; run 40 repeated them
 exactly on ten); global routing, detailed routing and everything after ran
 on ten threads, 16:27 to 17:36, and ``make signoff``'s steps after the
-finish from 17:36 to 18:03. It passes sign-off, and its record is the new
-``signoff.csv``. Hold at FF comes out at +4.71 ps on ``tile_data[50]``,
+finish from 17:36 to 18:03. It passes sign-off, and its record was
+``signoff.csv`` until run 42's. Hold at FF comes out at +4.71 ps on ``tile_data[50]``,
 better than run 39's +3.53 ps but still under the 6 ps margin, on two tile
 inputs that the pads did not take.
 
@@ -139,12 +139,10 @@ again on the final global route database, puts ``tile_data[50]`` at
 +7.78 ps and ``tile_data[3]`` at +7.96 ps, under 8 ps, but they were just
 over it when the candidates were read, before the pads went in, and
 extraction then took 3 ps more from them. Their setup is +45.0 and
-+43.4 ps, so a pad would fit. The miss stands in ``signoff/pending``
-(``hold-margin``).
++43.4 ps, so a pad would fit. The miss stood in ``signoff/pending``
+(``hold-margin``) until run 42.
 
-What was not done: a pad margin wider than 8 ps. A trial with 12 ps
-(run 42, below) was started from the same tree stage while run 41's
-sign-off ran.
+A pad margin wider than 8 ps was tried in run 42, below.
 
 Before and after
 ----------------
@@ -192,9 +190,5 @@ Timed endpoints (sign-off)              36,324            45,060            45,0
 Run 42
 ------
 
-Run 42 tried a pad margin of 12 ps from the same tree stage
-(``ELE_PAD_HOLD_MARGIN=12`` on the command line, six threads) beside run
-41's sign-off run. At global routing it found 55 register inputs under
-12 ps and kept 38 pads; 17 were taken out, as no flavour did better than
-none. Its detailed routing was still running when this record was
-written.
+Run 42 raised the pad margin to 12 ps from the same tree stage and keeps
+the 6 ps margin (``repair_run_42.rst``).

@@ -9,9 +9,9 @@ orientation penalty to its particle's 24-bit score. The block is one flat hard
 macro on ASAP7 with six SRAM macros and two projection lanes, released at
 1.1 GHz (release 1.4) and read at 1.0 GHz on the same layout.
 
-![Routed layout of main, run 41](runs/layout.png)
+![Routed layout of main, run 42](runs/layout.png)
 
-The routed block of main's four repairs (run 41), drawn by `make picture`
+The routed block of main's four repairs (run 42), drawn by `make picture`
 from its final database: the six SRAM macros as pale green blocks (tile
 banks along the north edge, pose buffer north-east, segment buffer
 south-east), the standard cells in grey under the signal and clock routing
@@ -42,21 +42,19 @@ changed the running frame. The ring node lets no message leave cut at a ring
 reset, where it could send a bridge response's header without its data
 beat. The `shift` mode times `scan_en` as data at 100 MHz, where both modes
 held it constant and no check reached a test enable. The SRAMs' setup and
-hold checks are derated by 10%, as their delays were. Their layout is run 41
-(commit 6202238, `runs/repair_run_41.rst`), whose flow puts a buffer in
+hold checks are derated by 10%, as their delays were. Their layout is run 42
+(commit 40f0d15, `runs/repair_run_42.rst`), whose flow puts a buffer in
 front of each register input that global routing's hold repair leaves under
-8 ps of hold. Its sign-off run ended `SIGNOFF PASS ele: 28 passed` and wrote
-the record in `runs/signoff.csv`, with setup at SS +10.1 ps, hold at FF
-+4.7 ps and 58.67 mW on the workload; every own check, the views and the
-hold step's correlation pass on it. It misses one bar that release 1.4
-met, the 6 ps hold margin for flat timing at a top: `tile_data[50]` and
-`tile_data[3]` end at +4.7 and +5.2 ps at FF, two tile inputs that global
-routing's estimate put just over 8 ps when the pads were chosen, so that
-they got none (`hold-margin` in
-`signoff/pending`; run 39, without the pads, had +3.5 ps). Main is
-therefore not released, release 1.4 stays the released design, and the
-targets table gives release 1.4's figures, with main's beside them where
-the repairs or run 41 changed a row.
+12 ps of hold (`runs/repair_run_41.rst` gives the cause and the first
+layout with an 8 ps margin, which left two tile inputs at +4.7 and
++5.2 ps). Its sign-off run ended `SIGNOFF PASS ele: 28 passed` and wrote the
+record in `runs/signoff.csv`, with setup at SS +11.0 ps, hold at FF
++10.3 ps and 58.68 mW on the workload; every own check, the views and the
+hold step's correlation pass on it, and it keeps every bar that release 1.4
+met, the 6 ps hold margin for flat timing at a top included. Main has not
+been built from a clean clone yet, so release 1.4 stays the released design;
+the targets table gives release 1.4's figures, with main's beside them
+where the repairs or run 42 changed a row.
 
 The way to 909 ps is in `runs/grade_trial.rst` (runs 27 to 36) and
 `runs/grade_run_37.rst`. The trial found a fault in the bridge's crossing
@@ -85,22 +83,22 @@ Figures of the 1.1 GHz grade are from run 38, release 1.4 at commit
 equal run 37's; the 1.0 GHz column is the same database read at 1000 ps
 (`make timing-1000`, `make power-1000`, run 38) where it is measured, and
 release 1.3's own figure (run 26, e71e42e) otherwise, marked so. Figures
-marked main are run 41's (commit 6202238), from its sign-off run or our
+marked main are run 42's (commit 40f0d15), from its sign-off run or our
 scripts on its final database. The hold buffer count by class is from the tree stage
 of run 13 (commit 78fc492).
 
 | Target | Specification | 1.1 GHz grade (909 ps): release 1.4, run 38, 133de77 | 1.0 GHz grade (1000 ps) | Source |
 | --- | --- | --- | --- | --- |
-| Power on the workload (`power_mw`, SRAMs at 3 mW each included) | 1.1 GHz: at most 61.0 mW; 1.0 GHz: at most 57.0 mW | 58.5 mW; main (run 41): 58.7 mW | run 38 at 1000 ps: 54.9 mW (a workload run of its own); main (run 41): 55.0 mW; release 1.3: 54.9 mW | sign-off; `make power-1000` |
+| Power on the workload (`power_mw`, SRAMs at 3 mW each included) | 1.1 GHz: at most 61.0 mW; 1.0 GHz: at most 57.0 mW | 58.5 mW; main (run 42): 58.7 mW | run 38 at 1000 ps: 54.9 mW (a workload run of its own); main (run 42): 55.0 mW; release 1.3: 54.9 mW | sign-off; `make power-1000` |
 | Sustained scoring rate (`FIGURE samples_per_cycle`, workload run) | at least 1.6 samples a cycle | 1.95 | 1.95 (release 1.3) | sign-off goals |
-| clk_core setup at SS, func | 1.1 GHz: 0 or more; 1.0 GHz: +91 ps or more (release 1.3: +41) | +11.6 ps (TT +84.7, FF +122.5); main (run 41): +10.1 ps | run 38 at 1000 ps: +102.6 ps; main (run 41): +101.1 ps; release 1.3: +51.4 ps | sign-off; `make timing-1000` |
-| Setup at SS, shift | 0 or more | +244.2 ps; main (run 41): +193.0 ps | release 1.3: +313.9 ps | sign-off |
-| Hold, every mode and corner | 0 or more | +6.3 ps worst (func and shift at FF, `tile_data[31]`); main (run 41): +4.7 ps (`tile_data[50]`) | same layout; release 1.3: +8.2 ps | sign-off |
-| Hold margin left for flat timing at a top | +6 ps or more, every mode and corner | +6.3 ps at FF, +19.3 ps at TT, +21.7 ps at SS, in both modes; main (run 41): +4.7 / +17.1 / +26.7 ps, missed at FF (`signoff/pending`) | same layout; release 1.3: +8.2 / +16.2 / +22.1 ps | sign-off |
-| `scan_en` timed in `shift` to every test enable | every scan flop and clock gate, setup and 6 ps of hold | release 1.4 read with main's constraints: 8,658 of 8,658, hold +19.6 ps at FF, setup +4,237 ps at SS; main (run 41): 8,674 of 8,674, +29.5 ps, +4,129 ps | release 1.4's own constraints hold `scan_en` at 1 (0 reached) | `make scan-sram-timing` |
-| SRAM pins, setup and hold checks derated by 10% | setup 0 or more, hold 6 ps or more | release 1.4 read with main's constraints: hold +26.1 ps at FF, setup +94.2 ps at SS; main (run 41): +38.8 ps, +115.8 ps | release 1.4's own constraints leave the checks not derated | `make scan-sram-timing` |
-| Post-route hold step against sign-off | worst 20 endpoints of each mode within 1 ps | 80 of 80; main (run 41): 80 of 80 | release 1.3: 80 of 80 | `scripts/hold_step_correlation.py` |
-| FF timing model's clock-to-output against flat timing's earliest | within 5 ps | within 0.5 ps as the check prints it; main (run 41): within 0.5 ps | release 1.3: within 0.59 ps | `make check-views` |
+| clk_core setup at SS, func | 1.1 GHz: 0 or more; 1.0 GHz: +91 ps or more (release 1.3: +41) | +11.6 ps (TT +84.7, FF +122.5); main (run 42): +11.0 ps | run 38 at 1000 ps: +102.6 ps; main (run 42): +101.9 ps; release 1.3: +51.4 ps | sign-off; `make timing-1000` |
+| Setup at SS, shift | 0 or more | +244.2 ps; main (run 42): +200.8 ps | release 1.3: +313.9 ps | sign-off |
+| Hold, every mode and corner | 0 or more | +6.3 ps worst (func and shift at FF, `tile_data[31]`); main (run 42): +10.3 ps (`tile_data[89]`) | same layout; release 1.3: +8.2 ps | sign-off |
+| Hold margin left for flat timing at a top | +6 ps or more, every mode and corner | +6.3 ps at FF, +19.3 ps at TT, +21.7 ps at SS, in both modes; main (run 42): +10.3 / +21.2 / +27.9 ps | same layout; release 1.3: +8.2 / +16.2 / +22.1 ps | sign-off |
+| `scan_en` timed in `shift` to every test enable | every scan flop and clock gate, setup and 6 ps of hold | release 1.4 read with main's constraints: 8,658 of 8,658, hold +19.6 ps at FF, setup +4,237 ps at SS; main (run 42): 8,674 of 8,674, +30.0 ps, +4,148 ps | release 1.4's own constraints hold `scan_en` at 1 (0 reached) | `make scan-sram-timing` |
+| SRAM pins, setup and hold checks derated by 10% | setup 0 or more, hold 6 ps or more | release 1.4 read with main's constraints: hold +26.1 ps at FF, setup +94.2 ps at SS; main (run 42): +38.8 ps, +120.0 ps | release 1.4's own constraints leave the checks not derated | `make scan-sram-timing` |
+| Post-route hold step against sign-off | worst 20 endpoints of each mode within 1 ps | 80 of 80; main (run 42): 80 of 80 | release 1.3: 80 of 80 | `scripts/hold_step_correlation.py` |
+| FF timing model's clock-to-output against flat timing's earliest | within 5 ps | within 0.5 ps as the check prints it; main (run 42): within 0.5 ps | release 1.3: within 0.59 ps | `make check-views` |
 | Clock slew | sign-off limit | 28.3 ps worst | release 1.3: 29.4 ps | sign-off |
 | Signal slew, capacitance | Liberty and SDC limits | pass (electrical 13 of 13; worst slew 311.5 ps against 320 ps at SS) | release 1.3: pass | sign-off |
 | Port budgets, constraints, crossings | sign-off | pass (sdc 21 of 21, port skew 20.0 ps) | release 1.3: pass (port skew 19.8 ps) | sign-off |
@@ -110,19 +108,19 @@ of run 13 (commit 78fc492).
 | Gate-level simulation | every run on both netlists | pass, 22 of 22 | release 1.3: pass, 22 of 22 | sign-off |
 | Bench, coverage, mutants | 90% lines and branches, mutant bars | 100% lines, 99.6% branches; 28 of 30 and 18 of 20 caught | same RTL and bench | sign-off |
 | SRAM clock gates | each SRAM clocked exactly when enabled or in reset | proven on the RTL, 6 of 6 (`MACRO CLOCK CHECK PASS`) | same RTL | `make macro-clock-check` |
-| Cells | about 50,000 (ceiling 100,000) | 77,880 synthesised, 85,667 placed; main (run 41): 78,460 and 86,443 | release 1.3: 77,880 and 85,355 | sign-off, `scripts/figures.py` |
-| Outline | 3:2, 54% at the floorplan, die at most 37,987 um2 | die 237.654 x 159.840 um, 37,987 um2; 56.65% after routing (main, run 41: 56.87%) | same outline | sign-off, `scripts/figures.py` |
+| Cells | about 50,000 (ceiling 100,000) | 77,880 synthesised, 85,667 placed; main (run 42): 78,460 and 86,454 | release 1.3: 77,880 and 85,355 | sign-off, `scripts/figures.py` |
+| Outline | 3:2, 54% at the floorplan, die at most 37,987 um2 | die 237.654 x 159.840 um, 37,987 um2; 56.65% after routing (main, run 42: 56.87%) | same outline | sign-off, `scripts/figures.py` |
 | Hold buffers at the tree stage | by class | not broken out for release 1.4 (5,179 in run 36's tree stage) | run 13: 4,442 (1,566 scan links, 2,312 functional, 564 ports) | `scripts/clock_tree_report.tcl` |
-| SLVT share | at most 32% of cells | 7.30%; main (run 41): 7.84% | release 1.3: 7.31% | `scripts/figures.py` |
-| clk_core insertion delay | 350 ps at SS | 337.6 ps; main (run 41): 329.3 ps | same layout; release 1.3: 342.7 ps | `scripts/figures.py` |
-| clk_core skew between registers, no derates | 25 ps (stage budget) | 23.1 ps at SS, 23.2 ps at FF; main (run 41): 15.4 and 21.9 ps | same layout; release 1.3: 20.0 ps at SS | `scripts/figures.py` |
-| clk_core clock variation the tree does not share | 15 ps (stage budget) | 7.3 ps at SS, 4.9 ps at FF; main (run 41): 11.0 and 5.2 ps | same layout; release 1.3: 9.7 ps at SS | `scripts/figures.py` |
-| Stall nets, flat timing | figure | +73 ps at SS (+434 at FF), 6,712 flops reached; main (run 41): +61 ps (+425) | release 1.3: +60 ps at SS | `runs/stall_broadcast.txt` |
-| Broadcast nets (start point, step, lens and intrinsic constants), flat timing | figure | +80 ps at SS (+313 at FF), 538 flops reached; main (run 41): +105 ps (+462) | release 1.3: +146 ps at SS | `runs/stall_broadcast.txt` |
-| Scan shift, all sixteen chains | pass | pass, 8,507 scan flops; main (run 41): pass, 8,522 | release 1.3: pass | `scripts/scan_shift.py` |
+| SLVT share | at most 32% of cells | 7.30%; main (run 42): 7.85% | release 1.3: 7.31% | `scripts/figures.py` |
+| clk_core insertion delay | 350 ps at SS | 337.6 ps; main (run 42): 328.7 ps | same layout; release 1.3: 342.7 ps | `scripts/figures.py` |
+| clk_core skew between registers, no derates | 25 ps (stage budget) | 23.1 ps at SS, 23.2 ps at FF; main (run 42): 15.5 and 22.4 ps | same layout; release 1.3: 20.0 ps at SS | `scripts/figures.py` |
+| clk_core clock variation the tree does not share | 15 ps (stage budget) | 7.3 ps at SS, 4.9 ps at FF; main (run 42): 11.0 and 5.2 ps | same layout; release 1.3: 9.7 ps at SS | `scripts/figures.py` |
+| Stall nets, flat timing | figure | +73 ps at SS (+434 at FF), 6,712 flops reached; main (run 42): +58 ps (+426) | release 1.3: +60 ps at SS | `runs/stall_broadcast.txt` |
+| Broadcast nets (start point, step, lens and intrinsic constants), flat timing | figure | +80 ps at SS (+313 at FF), 538 flops reached; main (run 42): +102 ps (+461) | release 1.3: +146 ps at SS | `runs/stall_broadcast.txt` |
+| Scan shift, all sixteen chains | pass | pass, 8,507 scan flops; main (run 42): pass, 8,522 | release 1.3: pass | `scripts/scan_shift.py` |
 | Scan capture with stall and enable faults | faults detected | pass | release 1.3: pass | `scripts/scan_capture.py` |
 | No unknown control output after reset | pass | pass on RTL, synthesised and final netlists, `clk_core` at 1000 ps | release 1.3: pass | `scripts/reset_xsim.py` |
-| Hand-off views against the database and flat timing | pass | `VIEWS CHECK PASS`, 713 items, `func` SDCs at 909 and 1000 ps; `TEST PASS`; main (run 41): the same | release 1.3: 697 items, 1000 ps only | `make check-views` |
+| Hand-off views against the database and flat timing | pass | `VIEWS CHECK PASS`, 713 items, `func` SDCs at 909 and 1000 ps; `TEST PASS`; main (run 42): `VIEWS CHECK PASS`, 713 items; `TEST PASS` | release 1.3: 697 items, 1000 ps only | `make check-views` |
 
 Closed: specification, interface and integration notes; reference model and
 cases; the RTL (frozen at 37b28bf, three changes since, the last the
@@ -141,20 +139,17 @@ clock slew, the frozen outline, gate-level simulation of the final netlist;
 the view writers and their check; the scan capture simulation (design
 review S3); our own checks, each seen to fail once on a bad input; the
 1.1 GHz grade's clean-clone release check (release 1.4, run 38). At 909 ps
-all of these hold on run 38, and all but the hold margin on main's layout
-(run 41).
+all of these hold on run 38 and on main's layout (run 42).
 
-Open: a layout of main's four repairs that keeps the 6 ps hold margin (run
-41: +4.71 ps at FF on `tile_data[50]`, `hold-margin` in `signoff/pending`,
-`runs/repair_run_41.rst`), and then a clean-clone release check of main.
-Also in `signoff/pending`, four mutants that survive the bench without
+Open: a clean-clone release check of main (`make release-check NUM_CORES=6`).
+In `signoff/pending`, four mutants that survive the bench without
 changing any port, with their reasons. Open outside it: the bench's
 blindness to a read of stale SRAM data (design review P2). Release 1.4's
 margins are thin where the tile inputs sit: +6.3 ps of hold at FF against
 the 6 ps bar and 23.1 ps of skew against 25 ps. Global routing's hold
 estimate at the tile inputs missed the extracted figure by up to 3 ps either
-way in runs 39 and 41, which is why an 8 ps pad margin there did not keep
-6 ps after routing. The detailed router repeats
+way in runs 39 and 41, which the 12 ps pad margin allows for; the setup
+estimate of a padded input was up to 7 ps optimistic (run 41). The detailed router repeats
 a run at a fixed thread count from one global route (runs 36, 37 and 38),
 but runs 25 and 26 from one placement and tree differed after the first
 pass (17,331 and 17,300 violations); the tree builder repeats, on one
@@ -201,7 +196,7 @@ It checks the generated cases against the model, runs `signoff run
 signoff/ele.toml --only lock,design,bench,mutants,coverage`, takes the design
 through detailed placement with the placement gate and the floorplan and scan
 check (`make ci-place`), and runs `signoff run --early` on the placed
-database. A CI run from a clean clone with an empty home folder took 13 minutes on four threads at commit 078905d, 39 minutes at commit e524302 while a detailed route ran beside it, 39 minutes at commit 7c8cce6 beside run 14's placement and tree stages, 41 minutes at commit 2bcad4c beside run 15's detailed routing, 43 minutes at commit 7fcf484 beside run 15's own checks and views, 40 minutes at commit 38a1a0c beside run 17's first stages, 40 minutes at commit fa0f20e beside run 17's further sign-off runs, 29 minutes at commit a327b8a beside run 20's first stages, 30 minutes at commit e74c8b1 beside run 21's detailed routing, 35 minutes at commit 9c9ed06 on three cores beside run 22's first stages, 24 minutes at commit d59b505 beside run 25's global and detailed routing, 26 minutes at commit e71e42e beside run 26's first stages, 29 minutes at commit 8d93a88 beside run 37's detailed routing, 43 minutes at commit 9b2c462 beside run 37's `--release` sign-off run, 22 minutes at commit 65ce913 beside run 39's detailed routing, 18 minutes at commit f13c332, 17 minutes at commit e1f6b73 beside run 41's first hold step, and 18 minutes at commit 94376a9 beside run 42's detailed routing.
+database. A CI run from a clean clone with an empty home folder took 13 minutes on four threads at commit 078905d, 39 minutes at commit e524302 while a detailed route ran beside it, 39 minutes at commit 7c8cce6 beside run 14's placement and tree stages, 41 minutes at commit 2bcad4c beside run 15's detailed routing, 43 minutes at commit 7fcf484 beside run 15's own checks and views, 40 minutes at commit 38a1a0c beside run 17's first stages, 40 minutes at commit fa0f20e beside run 17's further sign-off runs, 29 minutes at commit a327b8a beside run 20's first stages, 30 minutes at commit e74c8b1 beside run 21's detailed routing, 35 minutes at commit 9c9ed06 on three cores beside run 22's first stages, 24 minutes at commit d59b505 beside run 25's global and detailed routing, 26 minutes at commit e71e42e beside run 26's first stages, 29 minutes at commit 8d93a88 beside run 37's detailed routing, 43 minutes at commit 9b2c462 beside run 37's `--release` sign-off run, 22 minutes at commit 65ce913 beside run 39's detailed routing, 18 minutes at commit f13c332, 17 minutes at commit e1f6b73 beside run 41's first hold step, 18 minutes at commit 94376a9 beside run 42's detailed routing, and 17 minutes at commit 40f0d15 beside run 42's sign-off run.
 
 The whole build is
 
@@ -236,7 +231,7 @@ run's workload power by class, unit and clock gate, and `make shift-power`
 estimates the power in scan shift.
 Every step runs even after one fails, and the target fails if any did. `make
 release-check` does the same in a clean clone beside this checkout, with its
-build folder under `/var/cache`; it took 3 hours 3 minutes on twelve threads in run 17, 2 hours 45 minutes in run 22 (release 1.2), 2 hours 49 minutes in run 25, 3 hours 3 minutes in run 26 (release 1.3) and 2 hours 18 minutes on ten threads in run 38 (release 1.4), views included. To rebuild a release, check out its commit (release 1.4: 133de77, with `NUM_CORES=10`; release 1.3: e71e42e; release 1.2: 9c9ed06; release 1.1: 38a1a0c) and run `make release-check NUM_CORES=12`; at a fixed thread count the flow repeats every stage metric and cell place up to global routing, and closely, not exactly, after it. The record in `runs/signoff.csv` is run 41's, main's layout, made on ten threads from global routing on (its earlier stages ran on four, and run 40 repeated them on ten), so a build of main runs at `NUM_CORES=10`; release 1.4's record is in its own commit, and run 38 repeated run 37 at ten threads, every stage from an empty folder. Other targets: `make synth`,
+build folder under `/var/cache`; it took 3 hours 3 minutes on twelve threads in run 17, 2 hours 45 minutes in run 22 (release 1.2), 2 hours 49 minutes in run 25, 3 hours 3 minutes in run 26 (release 1.3) and 2 hours 18 minutes on ten threads in run 38 (release 1.4), views included. To rebuild a release, check out its commit (release 1.4: 133de77, with `NUM_CORES=10`; release 1.3: e71e42e; release 1.2: 9c9ed06; release 1.1: 38a1a0c) and run `make release-check NUM_CORES=12`; at a fixed thread count the flow repeats every stage metric and cell place up to global routing, and closely, not exactly, after it. The record in `runs/signoff.csv` is run 42's, main's layout, made on six threads from global routing on (its earlier stages ran on four, and run 40 repeated them on ten), so a build of main runs at `NUM_CORES=6`; release 1.4's record is in its own commit, and run 38 repeated run 37 at ten threads, every stage from an empty folder. Other targets: `make synth`,
 `floorplan`, `place`, `cts` (the tree stage, then hold repair in `shift`),
 `grt`, `route`, `cases` (regenerates `tests/cases/`), `picture`. The build
 folder is `build/`.
